@@ -1,0 +1,198 @@
+Malva-ATTN design plan
+======================
+
+Malva-ATTN is the query-key normalization and attention-score front end of one attention
+core. Each BF16 row is normalized by its root mean square, multiplied by a per-head gain
+and rotated by its position. Every key is then scored against ``8R`` stationary query
+rows, and the FP32 scores leave for the softmax unit. The block is an ASAP7 hard macro
+timed at 740 ps (1.35 GHz) at the SS corner, 0.63 V and 100 C. Ports, packets and the
+behaviour seen at the ports are in the interface document.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+   * - ``malva_attn``
+     - parser, row statistics, operand buffer, scale-and-rotate, broadcast, score
+       collector, 16 SRAM macros, 8 instances of ``malva_tile``
+   * - ``malva_tile``
+     - ``R`` row units, each with one query row in registers
+
+``ROWS`` (``R``) is set in ``malva_pkg``, which both levels import, and is never
+overridden at an instance. The tile is hardened once and placed eight times.
+
+Arithmetic
+----------
+
+The reference model in ``model/`` is bit-exact to this section.
+
+Number formats and special values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BF16 has 1 sign, 8 exponent and 7 fraction bits, FP32 1, 8 and 23. A value whose
+exponent field is 0 is taken as zero (flush to zero on input). Every zero that an
+operation produces is +0. A value whose exponent field is all ones (infinity or NaN) is
+non-finite. Any operation with a non-finite operand gives the canonical NaN (BF16
+``0x7FC0``, FP32 ``0x7FC00000``). A finite result is rounded to nearest, ties to even.
+A rounded result whose exponent exceeds the format's largest is an infinity of the
+result's sign; one whose biased exponent falls below 1 is +0. An infinity made by
+overflow is non-finite for the next operation.
+
+Below, a normal BF16 value has the integer significand ``M`` (8 bits, ``128 <= M < 256``)
+and biased exponent ``E``, so its value is ``M * 2^(E-134)``.
+
+Group dot product
+~~~~~~~~~~~~~~~~~
+
+A group is eight products ``a_l * b_l`` of BF16 values. The group gives NaN if any of
+its sixteen operands is non-finite, and +0 if every product has a zero operand. Each
+other product is exact: ``P_l = M_a * M_b`` (16 bits) with exponent ``e_l = E_a + E_b``.
+With ``emax`` the largest ``e_l`` of the nonzero products, each product is aligned and
+truncated to a width of 24 bits::
+
+    v_l = floor(P_l * 2^8 / 2^(emax - e_l))      (0 when a factor is zero)
+
+The signed ``v_l`` are summed exactly to ``S``, whose value is ``S * 2^(emax - 276)``.
+That value is rounded once to FP32 (a zero ``S`` gives +0).
+
+Row statistics
+~~~~~~~~~~~~~~
+
+The sum of squares of a row uses the group rule with ``a_l = b_l = x``: chunk ``c``
+(elements ``8c`` to ``8c+7``) gives ``g_c``. The sixteen ``g_c`` are added in the
+pairwise tree below. The mean square is ``ms = (sum * 2^-7) + eps``: the scaling only
+lowers the exponent by 7 (a biased exponent below 1 gives +0), and the add is the FP32
+add below, with ``eps`` the epsilon of the row's head.
+
+The reciprocal square root ``r`` of ``ms`` is special when ``ms`` is not a positive
+normal value (zero, negative or non-finite). Otherwise, with biased exponent ``E``,
+fraction ``f`` (23 bits) and ``u = E - 127``::
+
+    odd  = u mod 2,  k = floor(u / 2)
+    A    = (2^23 + f) * 2^odd                     a = A * 2^-23, in [1, 4)
+    i    = f >> 17                                 six bits
+    C    = odd ? 516 + 8i : 258 + 4i               midpoint of the seed interval, in 2^-8
+    y0   = (isqrt(floor(2^30 / C)) + 1) >> 1       10 bits, 513 to 1020
+    t    = (A * y0 * y0) >> 13                      a * y0^2 in 2^-30
+    p    = y0 * (3 * 2^30 - t)                      2 * y1 in 2^-40
+    if p >= 2^41:  R = p >> 26,  re = -k
+    else:          R = p >> 25,  re = -1 - k
+
+``isqrt`` is the integer square root (floor). ``R`` is a 16-bit significand with its
+leading one in bit 15, so ``r = R * 2^(re - 15)``.
+
+Scaling, gain and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every element of a row is scaled, ``x * r``, then multiplied by its gain, ``y * g``, and
+then each pair is rotated. Each step rounds to BF16.
+
+* Scaling: the exact product ``M_x * R`` (24 bits) is rounded to BF16. A special ``r``
+  makes every element of the row NaN, zeros included. A zero ``x`` gives +0.
+* Gain: the exact product ``M_y * M_g`` is rounded to BF16.
+* Rotation: with ``a``, ``b`` elements ``2i`` and ``2i+1`` and ``(c, s)`` pair ``i`` of the
+  row's slot, the outputs are ``a*c - b*s`` and ``a*s + b*c``. Each is the exact sum of the
+  two exact products, rounded once to BF16. Both are NaN if any of ``a, b, c, s`` is
+  non-finite.
+
+Score
+~~~~~
+
+Chunk ``c`` of a key and of a query row give the group sum ``g_c`` by the group rule. The
+sixteen sums are added in FP32 as ``((g0+g1)+(g2+g3))+((g4+g5)+(g6+g7))`` and so on, in
+four levels. The score carries no ``1/sqrt(128)`` factor, which software folds into the
+key gains.
+
+FP32 add
+~~~~~~~~
+
+Both operands are flushed to zero if subnormal. The exact sum is rounded once to FP32.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - macro
+     - count
+     - word layout
+   * - operand bank A, B
+     - fakeram_256x128
+     - 4 + 4
+     - key ``k``, chunk ``c`` in macro ``c mod 4``, address ``4k + c/4``
+   * - query block
+     - fakeram7_64x256
+     - 2
+     - query ``q``, beat ``b`` in macro ``q/8``, address ``8(q mod 8) + b``
+   * - query and key gains
+     - fakeram7_64x256
+     - 1 + 1
+     - head ``h``, dimensions ``16w`` to ``16w+15`` at address ``8h + w``
+   * - rotation table
+     - fakeram_256x128
+     - 4
+     - slot ``s``, chunk ``c`` in macro ``2(s/32) + (c mod 2)``, address ``8(s mod 32) + c/2``
+
+A chunk is eight elements, 128 bits, element ``8c+l`` of the row in bits ``16l+15:16l``.
+A rotation chunk ``c`` holds pairs ``4c`` to ``4c+3``. Every macro is single port and sits
+behind ``malva_sram_256x128`` or ``malva_sram_64x256``. The project's own simulation
+models in ``sim/`` overwrite on a write and give unknown read data in a cycle that
+follows no read, and serve RTL and netlist simulation alike.
+
+A macro's read data is valid only in the cycle after the read. Each macro's output is
+therefore registered in that cycle whether or not the pipeline is stalled, and a macro is
+read again only in a later enabled cycle. A 64x256 word serves two chunks, so each
+64x256 macro has two output registers used in turn.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Key latency after the read of chunk 15
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - macro read into its output register
+     - 1
+   * - scale (2), gain (2), rotate and round (3)
+     - 7
+   * - broadcast launch register to tile input register
+     - 1
+   * - group dot product
+     - 4
+   * - pairwise tree tail, four FP32 adds of two cycles
+     - 8
+   * - tile score register to collector register
+     - 1
+   * - collector into the output skid
+     - 1
+   * - first beat on ``m_axis``
+     - 1
+
+Chunk 15 is read 15 cycles after chunk 0, so the key latency is 15 + 24 = 39 cycles
+against the specification's 46. The tile's score register follows the tile input
+register holding chunk 15 by ``TILE_LATENCY`` (12) enabled cycles.
+
+Stall
+-----
+
+``m_axis_tready || !m_axis_tvalid`` is registered at the east pins. In the next cycle the
+registered value is captured by the stall registers, one in each top region and one in
+each tile at its ``stall`` pin. In the cycle after that, every register enable, SRAM enable
+and clock-gate enable in the block holds. The block advances in lockstep, and the only
+elastic storage is the 2-entry input skid at the west pins and the 4-entry output skid.
+The output skid pops on ``m_axis_tvalid && m_axis_tready`` and is pushed only while the
+stall registers allow. An assertion checks that it is never pushed while full.
+
+Reset
+-----
+
+``rst_n`` is registered at the west pins and reaches every register through pipelined
+reset registers, so reset is one domain. Reset has priority over the stall in every
+register enable and clock-gate enable, so a clock gate never blocks the clearing edge.
