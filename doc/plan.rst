@@ -196,3 +196,43 @@ Reset
 ``rst_n`` is registered at the west pins and reaches every register through pipelined
 reset registers, so reset is one domain. Reset has priority over the stall in every
 register enable and clock-gate enable, so a clock gate never blocks the clearing edge.
+
+Clocking, scan and clock gating
+-------------------------------
+
+``clk`` is the only clock. Two modes are timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk`` period
+     - ``scan_en``
+     - port budgets
+   * - ``func``
+     - 740 ps
+     - 0 by case analysis
+     - west inputs 330 ps, east outputs 300 ps, ``m_axis_tready`` 370 ps
+   * - ``shift``
+     - 10 ns
+     - free
+     - scan ports 4.0 ns
+
+Both are timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 25 ps of
+setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM views are
+typical only, so they carry a 10% derate. Port budgets count from the mean clock arrival
+at the port registers.
+
+The top's clock tree starts at the west pin and balances the top's registers against
+the tiles' insertion delay taken from their timing views. SRAM clock pins hang on the
+register tree up to 60 ps early, which helps both the 50 ps hold on their inputs and
+the read path. Skew across the hierarchy is measured flat, SRAM clock pins included,
+against 120 ps.
+
+Every clock gate is a ``malva_clock_gate`` (the kit's ICG, test enable on ``scan_en``)
+and gates at most 64 registers, so an enable sees only a small early-clock penalty.
+``malva_gated_reg`` places one gate for every 64 bits of a register. Every register is a
+scan flop (SDFH, whose chains invert), and none has an asynchronous reset. Chains hold at
+most 2,500 flops, start at the west edge and end at the east edge. Each tile has four
+chains, each through its own top port, and the top has eight chains of its own, so
+``scan_in`` and ``scan_out`` are 40 bits wide.
