@@ -82,8 +82,10 @@ fraction ``f`` (23 bits) and ``u = E - 127``::
     if p >= 2^41:  R = p >> 26,  re = -k
     else:          R = p >> 25,  re = -1 - k
 
-``isqrt`` is the integer square root (floor). ``R`` is a 16-bit significand with its
-leading one in bit 15, so ``r = R * 2^(re - 15)``.
+``isqrt`` is the integer square root (floor), and ``r = R * 2^(re - 15)``. ``R`` has its
+leading one in bit 15 except near the top of the last odd seed interval: for an odd
+``u`` and ``f >= 0x7FFF41`` the Newton step lands just below 0.5, ``p`` is below ``2^40``
+and ``R = 0x7FFF``. Scaling takes ``R`` as it is, so it must not assume bit 15.
 
 Scaling, gain and rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
