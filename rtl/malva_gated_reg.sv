@@ -23,6 +23,7 @@ module malva_gated_reg #(
     localparam int HI = (LO + GROUP > WIDTH) ? WIDTH - 1 : LO + GROUP - 1;
 
     logic gated_clk;
+    logic [HI-LO:0] slice_q;
 
     malva_clock_gate u_gate (
       .clk        (clk),
@@ -33,14 +34,16 @@ module malva_gated_reg #(
 
     if (CLEAR) begin : g_clear
       always_ff @(posedge gated_clk) begin
-        if (rst) q[HI:LO] <= '0;
-        else q[HI:LO] <= d[HI:LO];
+        if (rst) slice_q <= '0;
+        else slice_q <= d[HI:LO];
       end
     end else begin : g_hold
       always_ff @(posedge gated_clk) begin
-        q[HI:LO] <= d[HI:LO];
+        slice_q <= d[HI:LO];
       end
     end
+
+    assign q[HI:LO] = slice_q;
   end
 
 endmodule

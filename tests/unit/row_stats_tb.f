@@ -1,0 +1,10 @@
+rtl/malva_pkg.sv
+sim/ICGx1_ASAP7_75t_R.v
+rtl/malva_clock_gate.sv
+rtl/malva_gated_reg.sv
+rtl/malva_dot8.sv
+rtl/malva_fp32_add.sv
+rtl/malva_rsqrt_multiply.sv
+rtl/malva_rsqrt.sv
+rtl/malva_row_stats.sv
+tests/unit/row_stats_tb.sv
