@@ -1,0 +1,6 @@
+rtl/malva_pkg.sv
+sim/ICGx1_ASAP7_75t_R.v
+rtl/malva_clock_gate.sv
+rtl/malva_gated_reg.sv
+rtl/malva_fp32_add.sv
+tests/unit/fp32_add_tb.sv

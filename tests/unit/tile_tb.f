@@ -1,0 +1,9 @@
+rtl/malva_pkg.sv
+sim/ICGx1_ASAP7_75t_R.v
+rtl/malva_clock_gate.sv
+rtl/malva_gated_reg.sv
+rtl/malva_dot8.sv
+rtl/malva_fp32_add.sv
+rtl/malva_row_unit.sv
+rtl/malva_tile.sv
+tests/unit/tile_tb.sv
