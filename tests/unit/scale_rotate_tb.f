@@ -1,0 +1,10 @@
+rtl/malva_pkg.sv
+sim/ICGx1_ASAP7_75t_R.v
+rtl/malva_clock_gate.sv
+rtl/malva_gated_reg.sv
+rtl/malva_bf16_pack.sv
+rtl/malva_bf16_scale.sv
+rtl/malva_bf16_mul.sv
+rtl/malva_bf16_rotate.sv
+rtl/malva_scale_rotate.sv
+tests/unit/scale_rotate_tb.sv
