@@ -1,0 +1,56 @@
+set macro_lefs {}
+set macro_libs {ss {} ff {}}
+
+# floorplan
+set core_margin 0.54
+set core_sites 1333
+set core_rows 368
+set pin_layers {M4 M5}
+set pin_sides {
+  bottom {clk rst_n tile_id* stall bcast_* scan_en}
+  top {score_*}
+  left {scan_in*}
+  right {scan_out*}
+}
+set tap_distance 25
+set macro_slots {}
+set macro_halo 2
+
+# power grid
+set pdn_pin_layers {M6}
+set pdn_rails {M1 M2}
+set pdn_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set pdn_connects {
+  {M1 M2} {}
+  {M2 M5} {}
+  {M5 M6} {}
+}
+set pdn_macro_grids {}
+set pdn_macro_straps {}
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.75
+set setup_margin 0
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 6
+
+# scan
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_chain_bits {0 1 2 3}
+set scan_cluster_size 10
+set scan_chain_limit 2500
+
+# targets for the floorplan check
+set utilization_target 68
+set utilization_tolerance 4
+set top_signal_layer M6
