@@ -19,9 +19,9 @@ package malva_pkg;
 
   // pipeline depths, in enabled cycles
   parameter int TILE_LATENCY = 12;
-  parameter int ROW_STATS_LATENCY = 22;
-  parameter int JOB_START_DELAY = 30;
-  parameter int READY_AFTER_RESET = 4;
+  parameter int ROW_STATS_LATENCY = 19;
+  parameter int JOB_START_DELAY = ROW_STATS_LATENCY + 3;
+  parameter int READY_AFTER_RESET = 3;
 
   // first-beat TUSER fields
   parameter int USER_KIND_LSB = 0;
