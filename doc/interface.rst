@@ -181,9 +181,9 @@ Keys are scored in key blocks, against the last complete query block ahead of th
 the stream.
 
 * A key block opens with the first key row taken while none is open. It closes after a
-  key row with the block-end flag, after its 64th key, or at the first beat of any other
-  packet (a query row, a table, head registers, a malformed packet of any kind, including
-  a malformed key row). A block therefore holds 1 to 64 keys.
+  key row with the block-end flag, after its 64th key, at the first beat of any other
+  packet (a query row, a table, head registers, a malformed packet of any kind), or at
+  the beat that shows a key row to be malformed. A block therefore holds 1 to 64 keys.
 * A query block is query rows ``0`` to ``8R-1`` in order. A well-formed row 0 always
   starts a new block and discards an incomplete one. Any other packet, a malformed
   query row included, discards an incomplete block. A block takes effect once its last
@@ -251,11 +251,21 @@ register (valid bits, counters, pointers, block state), the epsilon registers (t
 and the output skid. It does not clear the SRAM tables (gains, rotation slots), which
 survive reset, nor the query rows held in the tiles, which are never used before a new
 query block is sent. Packets, blocks and scores in flight at reset are lost, and no
-score of them leaves after reset. While any register behind a port is in reset, and
-until the reset has left every register, ``s_axis_tready`` and ``m_axis_tvalid`` are
-low. ``s_axis_tready`` rises ``READY_AFTER_RESET`` cycles after the first cycle in which
-``rst_n`` is sampled high (value in ``malva_pkg``). A packet whose start was cut by
-reset is dropped (see Malformed packets).
+score of them leaves after reset. A packet whose start was cut by reset is dropped (see
+Malformed packets).
+
+The reset is registered at the west pins and pipelined to every region, so it reaches
+the east edge later than the west edge. Each port is closed while the registers behind
+it are in reset:
+
+* ``s_axis_tready`` is low from the cycle after the first cycle in which ``rst_n`` is
+  low, and rises ``READY_AFTER_RESET`` cycles after the first cycle in which ``rst_n`` is
+  sampled high again.
+* ``m_axis_tvalid`` is low from the ``OUTPUT_RESET_DELAY``-th cycle after the first cycle
+  in which ``rst_n`` is low, until a score of a new key block is ready. A beat offered
+  before then is an ordinary transfer of a score from before the reset.
+
+Both values are in ``malva_pkg`` (3 and 4).
 
 Latency and rate
 ----------------
@@ -271,7 +281,8 @@ which the beat that completes it is taken, or in the cycle after the previous jo
 last read, whichever is later (value in ``malva_pkg``). Key ``k`` of a key block reads
 chunk 0 ``16k`` cycles after the block starts. A query block reads for ``128R`` cycles.
 A key block completed by its block-end flag or 64th key is completed by that row's last
-beat.
+beat, one closed by another packet by that packet's first beat, and one closed by a
+malformed key row by the beat that shows the error.
 
 With the rotation window loaded, one key is scored every 16 cycles (one score a cycle
 at ``R = 2``), and the input link, which brings a key in 8 cycles, is not the limit.

@@ -147,10 +147,21 @@ behind ``malva_sram_256x128`` or ``malva_sram_64x256``. The project's own simula
 models in ``sim/`` overwrite on a write and give unknown read data in a cycle that
 follows no read, and serve RTL and netlist simulation alike.
 
-A macro's read data is valid only in the cycle after the read. Each macro's output is
-therefore registered in that cycle whether or not the pipeline is stalled, and a macro is
-read again only in a later enabled cycle. A 64x256 word serves two chunks, so each
-64x256 macro has two output registers used in turn.
+A macro's read data is valid only in the cycle after the read. It is therefore
+registered in that cycle whether or not the pipeline is stalled, and a macro is read
+again only in a later enabled cycle, after its data has moved on.
+
+* Operand and query reads land in two capture registers, one for even and one for odd
+  chunks, so the scale multiplier sees a two-way select. A capture register is loaded
+  again two enabled cycles later at the earliest, after its chunk has entered the scale
+  stage. The upper half of a query word waits in a staging register until its lower half
+  has been used, and then moves into the odd capture register.
+* Each gain macro has two output registers used in turn, because a word serves two
+  chunks. Each rotation macro has one. Gains and rotations are read early enough to
+  reach the datapath straight from these registers.
+
+A stall that lands between the two halves of a 64x256 word therefore never loses the
+waiting half.
 
 Pipeline and latency
 --------------------

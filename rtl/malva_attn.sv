@@ -505,7 +505,6 @@ module malva_attn import malva_pkg::*; (
     .clk          (clk),
     .rst          (rst_east),
     .scan_en      (scan_en),
-    .ports_open   (ports_open),
     .push_valid   (push_valid),
     .push_data    (push_data),
     .push_last    (push_last),

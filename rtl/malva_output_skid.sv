@@ -2,7 +2,6 @@ module malva_output_skid (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         ports_open,
 
   input  logic         push_valid,
   input  logic [127:0] push_data,
@@ -83,7 +82,7 @@ module malva_output_skid (
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else begin
-      m_axis_tvalid <= ports_open && (m_axis_tvalid && !pop || output_load);
+      m_axis_tvalid <= m_axis_tvalid && !pop || output_load;
       if (output_load) m_axis_tlast <= from_storage ? stored_last[read_pointer] : push_last;
     end
   end

@@ -22,6 +22,7 @@ package malva_pkg;
   parameter int ROW_STATS_LATENCY = 19;
   parameter int JOB_START_DELAY = ROW_STATS_LATENCY + 3;
   parameter int READY_AFTER_RESET = 3;
+  parameter int OUTPUT_RESET_DELAY = 4;
 
   // first-beat TUSER fields
   parameter int USER_KIND_LSB = 0;

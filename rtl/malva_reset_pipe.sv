@@ -26,8 +26,8 @@ module malva_reset_pipe import malva_pkg::*; (
     rst_east <= rst_middle;
   end
 
-  // The port valid and ready registers sample the raw pin, so they fall in the cycle
-  // after rst_n is first seen low and stay low until the last level has left reset.
+  // s_axis_tready samples the raw pin, so it falls in the cycle after rst_n is first
+  // seen low and stays low until the last level has left reset
   assign ports_open = rst_n && !rst_pin && !rst_middle;
 
 endmodule

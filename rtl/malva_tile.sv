@@ -135,8 +135,17 @@ module malva_tile import malva_pkg::*; (
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
+  // the order checks wait for the first reset, since a random start state is not a key
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && advance) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && advance) begin
       if (key_chunk && chunk != 4'd0) begin
         assert (track[1][4] && track[1][3:0] == chunk - 4'd1)
           else $error("key chunk %0d does not follow chunk %0d of the same key", chunk, chunk - 4'd1);
