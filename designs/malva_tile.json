@@ -46,6 +46,8 @@
       "rtl/malva_collector.sv",
       "rtl/malva_output_skid.sv",
       "rtl/malva_attn.sv",
+      "sim/fakeram_256x128.v",
+      "sim/fakeram7_64x256.v",
       "tb/malva_attn_tb.sv"
     ],
     "inc": [],
