@@ -36,3 +36,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # east back-pressure
 set_input_delay {*}$outside -max 370 $ready
 set_input_delay {*}$outside -min 0 $ready
+
+# scan ports
+# scan_en is held low in this mode, so no flop takes its scan input and the chain ports
+# carry no data. Their setup is timed in the shift mode, and hold stays timed here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

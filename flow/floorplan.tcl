@@ -19,9 +19,25 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# macros
-foreach {instance x y orientation} [macro_assignments] {
-  place_macro -macro_name $instance -location [list $x $y] -orientation $orientation -exact
+# macros, each found by its instance name
+set block [ord::get_db_block]
+foreach {pattern slot} $macro_slots {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != 1} {
+    error "$pattern matches [llength $names] macros: $names"
+  }
+  lassign $slot x y orientation
+  place_macro -macro_name [lindex $names 0] -location [list $x $y] -orientation $orientation -exact
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    error "macro [$inst getName] has no slot"
+  }
 }
 
 # pins by side

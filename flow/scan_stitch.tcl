@@ -18,6 +18,26 @@ proc port_net {name} {
   return $net
 }
 
+# A link longer than hop_limit is driven by a buffer beside its source, so that the
+# functional net of the flop only sees the buffer.
+set hop_limit [expr {round(25 * $units)}]
+set hop_count 0
+proc link {net source sink} {
+  lassign [$source getLocation] x y
+  lassign [$sink getLocation] to_x to_y
+  if {abs($x - $to_x) + abs($y - $to_y) > $::hop_limit} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer] "scan_hop_$::hop_count"]
+    set hop_net [odb::dbNet_create $::block "scan_hop_net_$::hop_count"]
+    incr ::hop_count
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hop_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $hop_net
+  }
+  return $net
+}
+
 proc pin_y {name} {
   set box [[$::block findBTerm $name] getBBox]
   expr {([$box yMin] + [$box yMax]) / 2}
@@ -93,10 +113,15 @@ foreach chain $chains {
   incr index
 
   set previous [port_net $in_name]
+  set source NULL
   foreach entry $ordered {
     set inst [lindex $entry 3]
+    if {$source ne "NULL"} {
+      set previous [link $previous $source $inst]
+    }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set source $inst
   }
 
   # the port gets the last flop through its own buffer in place of the constant of the RTL
@@ -132,7 +157,7 @@ foreach chain $chains {
       }
     }
   }
-  $input connect $previous
+  $input connect [link $previous $source [$input getInst]]
 
   # a tie cell left with no load goes
   set loads 0
@@ -153,8 +178,12 @@ foreach chain $chains {
   }
   puts "chain $in_name to $out_name: [llength $ordered] flops"
 }
+puts "scan hop buffers: $hop_count"
+global_connect
 
-# legal rows for the new port buffers
+# long links and chain ends get buffers for slew, then legal rows
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 

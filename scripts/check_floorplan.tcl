@@ -48,6 +48,42 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization %.1f%% is not within %g points of %g%%" $utilization $utilization_tolerance $utilization_target]
 }
 
+# taps within the tap distance of every site
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    lassign [$inst getLocation] x y
+    dict lappend taps $y $x
+  }
+}
+set reach [expr {round($tap_distance * $units)}]
+set bare_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_taps {}
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [lsort -integer [dict get $taps [$box yMin]]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        lappend row_taps $x
+      }
+    }
+  }
+  if {![llength $row_taps]} {
+    incr bare_rows
+    continue
+  }
+  set far [expr {max([lindex $row_taps 0] - [$box xMin], [$box xMax] - [lindex $row_taps end])}]
+  foreach left [lrange $row_taps 0 end-1] right [lrange $row_taps 1 end] {
+    set far [expr {max($far, ($right - $left) / 2)}]
+  }
+  if {$far > $reach} {
+    incr bare_rows
+  }
+}
+if {$bare_rows} {
+  fail "$bare_rows rows have sites over $tap_distance um from a tap"
+}
+
 # threshold mix
 set slvt 0
 foreach inst [$block getInsts] {
@@ -62,14 +98,23 @@ if {$slvt_share > $slvt_share_limit} {
   fail [format "SLVT share %.1f%% is over %g%%" $slvt_share $slvt_share_limit]
 }
 
-# macros where the settings put them, and nothing else in their halos
-set halo [expr {round($macro_halo * $units)}]
-foreach {name x y orientation} [macro_assignments] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    fail "macro $name is missing"
+# macros where the settings put them
+set placed {}
+foreach {pattern slot} $macro_slots {
+  lassign $slot x y orientation
+  set matches {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    fail "$pattern matches [llength $matches] macros"
     continue
   }
+  set inst [lindex $matches 0]
+  set name [$inst getName]
+  dict set placed $name 1
   set at_x [[$inst getBBox] xMin]
   set at_y [[$inst getBBox] yMin]
   if {$at_x != round($x * $units) || $at_y != round($y * $units)} {
@@ -79,6 +124,95 @@ foreach {name x y orientation} [macro_assignments] {
     fail "macro $name is [$inst getOrient], not $orientation"
   }
 }
+foreach inst $macros {
+  if {![dict exists $placed [$inst getName]]} {
+    fail "macro [$inst getName] has no slot"
+  }
+}
+
+# macros on the manufacturing grid, inside the core and clear of each other
+set grid [expr {round([[[ord::get_db] getTech] getManufacturingGrid])}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "macro [$inst getName] is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] lies outside the core"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]} {
+      fail "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+
+# tiles on the placement grid, with channels between them of at most the limit
+set tiles {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  lappend tiles $inst
+  set box [$inst getBBox]
+  set site [[lindex [$block getRows] 0] getSite]
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+    fail "tile [$inst getName] is off the placement grid"
+  }
+}
+foreach first $tiles {
+  set a [$first getBBox]
+  set east {}
+  set north {}
+  foreach second $tiles {
+    set b [$second getBBox]
+    if {[$b xMin] >= [$a xMax] && [$b yMin] < [$a yMax] && [$b yMax] > [$a yMin]} {
+      lappend east [expr {[$b xMin] - [$a xMax]}]
+    }
+    if {[$b yMin] >= [$a yMax] && [$b xMin] < [$a xMax] && [$b xMax] > [$a xMin]} {
+      lappend north [expr {[$b yMin] - [$a yMax]}]
+    }
+  }
+  foreach gaps [list $east $north] {
+    if {[llength $gaps] && [tcl::mathfunc::min {*}$gaps] > round($tile_channel_limit * $units)} {
+      fail "channel of [um [tcl::mathfunc::min {*}$gaps]] um beside tile [$first getName] is over $tile_channel_limit um"
+    }
+  }
+}
+
+# SRAM pins face a channel of at least the least width
+# The pins lie on the west edge of the SRAM masters, so R0 and MX face west.
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set east [expr {[$inst getOrient] in {MY R180}}]
+  set gap {}
+  foreach other $macros {
+    set b [$other getBBox]
+    if {$other eq $inst || [$b yMin] >= [$box yMax] || [$b yMax] <= [$box yMin]} {
+      continue
+    }
+    if {$east && [$b xMin] >= [$box xMax]} {
+      lappend gap [expr {[$b xMin] - [$box xMax]}]
+    } elseif {!$east && [$b xMax] <= [$box xMin]} {
+      lappend gap [expr {[$box xMin] - [$b xMax]}]
+    }
+  }
+  if {[llength $gap] && [tcl::mathfunc::min {*}$gap] < round($sram_channel_least * $units)} {
+    fail "pins of [$inst getName] face a channel of [um [tcl::mathfunc::min {*}$gap]] um"
+  }
+}
+
+set halo [expr {round($macro_halo * $units)}]
 set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]

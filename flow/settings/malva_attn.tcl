@@ -1,4 +1,8 @@
-set tile_dir build/malva_tile
+if {[info exists ::env(TILE_DIR)]} {
+  set tile_dir $::env(TILE_DIR)
+} else {
+  set tile_dir build/malva_tile
+}
 set macro_lefs [list $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_64x256.lef $tile_dir/malva_tile.lef]
 set sram_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib]
 set macro_libs [list \
@@ -6,9 +10,12 @@ set macro_libs [list \
   ff [concat $sram_libs $tile_dir/malva_tile_FF.lib]]
 
 # floorplan
+# The core height is set by the macro field: two rows of 84 um SRAMs, two 46.8 um macros
+# in the middle band with a 12 um channel between them, and 2 um gaps. That is 277.83 um
+# (1029 rows), a little above what 62% utilization asks, so the die is 557.82 x 278.91 um.
 set core_margin 0.54
-set core_sites 9794
-set core_rows 977
+set core_sites 10310
+set core_rows 1029
 set pin_layers {M4 M5}
 set pin_sides {
   left {clk rst_n s_axis_* scan_en scan_in*}
@@ -17,63 +24,103 @@ set pin_sides {
 set tap_distance 25
 set macro_halo 2
 
-# Macro slots are lower-left corners, filled in name order for each master. Every y is a
-# multiple of the M4 pitch, so the macros' M4 pins and the tiles' pins stay on track.
-# The operand banks A and B take the first two pairs of the north and south rows and the
-# rotation tables the third, each pair facing a 12 um channel. The query macros stack at
-# the west end of the middle band and the gain macros at its east end, pins inward.
+# Each macro is found by a pattern of its instance name and placed by its lower-left
+# corner. SRAM rows lie on the M4 track grid (0.048 um) so that their pins are on track,
+# and tiles on a grid of 0.432 x 2.16 um, which is both the placement grid and the M4 and
+# M5 track grid in R0 and MX.
+# Operand bank A fills the first two pairs of the north row and bank B those of the south
+# row, and the rotation tables take the third pair of each. Each pair faces a 12 um
+# channel. The query macros stack at the west end of the middle band and the gain macros
+# at its east end, pins towards the datapath between them.
 set macro_slots {
-  fakeram_256x128 {
-    35.00 180.288 MY   63.72 180.288 R0   87.28 180.288 MY   116.00 180.288 R0
-    35.00   0.576 MY   63.72   0.576 R0   87.28   0.576 MY   116.00   0.576 R0
-    139.56 180.288 MY  168.28 180.288 R0  139.56   0.576 MY  168.28   0.576 R0
-  }
-  fakeram7_64x256 {
-    35.00 132.432 MY   35.00 85.104 MY   151.75 132.432 R0   151.75 85.104 R0
-  }
-  malva_tile {
-    190.032 138.432 R0   273.648 138.432 R0   357.264 138.432 R0   440.928 138.432 R0
-    190.032  25.968 MX   273.648  25.968 MX   357.264  25.968 MX   440.928  25.968 MX
-  }
+  *u_bank_a_0*    {35.000 194.208 MY}
+  *u_bank_a_1*    {63.720 194.208 R0}
+  *u_bank_a_2*    {84.440 194.208 MY}
+  *u_bank_a_3*    {113.160 194.208 R0}
+  *u_rotation_0*  {133.880 194.208 MY}
+  *u_rotation_1*  {162.600 194.208 R0}
+  *u_bank_b_0*    {35.000 0.576 MY}
+  *u_bank_b_1*    {63.720 0.576 R0}
+  *u_bank_b_2*    {84.440 0.576 MY}
+  *u_bank_b_3*    {113.160 0.576 R0}
+  *u_rotation_2*  {133.880 0.576 MY}
+  *u_rotation_3*  {162.600 0.576 R0}
+  *u_query_1*     {35.000 145.392 MY}
+  *u_query_0*     {35.000 86.592 MY}
+  *u_query_gain*  {146.070 145.392 R0}
+  *u_key_gain*    {146.070 86.592 R0}
+  u_tile_0        {190.080 144.720 R0}
+  u_tile_1        {273.888 144.720 R0}
+  u_tile_2        {357.696 144.720 R0}
+  u_tile_3        {441.504 144.720 R0}
+  u_tile_4        {190.080 32.400 MX}
+  u_tile_5        {273.888 32.400 MX}
+  u_tile_6        {357.696 32.400 MX}
+  u_tile_7        {441.504 32.400 MX}
 }
 
 # power grid
-# M8 and M9 carry each rail from bumps 50 um apart. M7 appears only as narrow straps
-# over the tiles, which join their M6 pins to M8.
+# M8 and M9 carry each rail from bumps 50 um apart. M7 appears only as narrow straps over
+# the tiles, which join their M6 pins to M8, so the core reaches M8 by stacked vias from M5.
+# M8 keeps to the gaps between the M6 pairs (5.4 um pitch), or the stacks would short to
+# them. V6 and V8 take wider cut pitches than the default arrays, which break the spacing
+# rules of the kit. The M5 straps are twice as dense as the tile's, because the rails
+# reach M8 only through them.
 set pdn_pin_layers {M9}
 set pdn_rails {M1 M2}
 set pdn_straps {
-  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-  M8 {-width 1.6 -spacing 23.4 -pitch 50 -offset 12.5}
-  M9 {-width 1.6 -spacing 23.4 -pitch 50 -offset 12.5}
+  M8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.6}
+  M9 {-width 1.6 -spacing 10.9 -pitch 25 -offset 11.7}
 }
 set pdn_connects {
   {M1 M2} {}
   {M2 M5} {}
   {M5 M6} {}
-  {M6 M8} {}
+  {M5 M8} {-cut_pitch {0.34 0.08}}
   {M8 M9} {-cut_pitch 0.114}
 }
+
+# The SRAM grid stops 1 um from each SRAM, inside its 2 um placement halo, so that the
+# rails of the rows beside it still meet the core straps.
 set pdn_macro_grids {
   tiles {-cells malva_tile -halo {0 0 0 0}} {
-    {M6 M7} {-cut_pitch 0.078}
+    {M6 M7} {-cut_pitch {0.34 0.08}}
     {M7 M8} {}
   }
-  srams {-cells {fakeram_256x128 fakeram7_64x256} -halo {2 2 2 2}} {
+  srams {-cells {fakeram_256x128 fakeram7_64x256} -halo {1 1 1 1}} {
     {M4 M5} {}
     {M5 M6} {}
+    {M5 M8} {-cut_pitch {0.34 0.08}}
   }
 }
 set pdn_macro_straps {
   tiles M7 {-width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.7}
+  srams M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 }
 
+# bumps for each rail, 50 um apart, with a 16 um pad over the M9 straps
+set bump_pitch 50
+set bump_pad 16
+
 # placement
+# The input skid, parser and row statistics fill the west strip, and the collector and
+# output skid the strip east of the tiles, each with its own stall register. The stall
+# register of the east pins goes east with them.
+set placement_regions {
+  west_strip {0.54 0.54 33.00 278.37} {
+    u_input_skid.* u_parser.* u_row_stats.* u_stall_parser.*
+  }
+  east_strip {516.60 0.54 557.28 278.37} {
+    u_collector.* u_output_skid.* u_stall_port.* u_stall_collector.*
+  }
+}
+set global_placement_options {-timing_driven}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
-set setup_margin 0
+set setup_margin 20
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -92,3 +139,6 @@ set scan_chain_limit 2500
 set utilization_target 62
 set utilization_tolerance 4
 set top_signal_layer M7
+set tile_master malva_tile
+set tile_channel_limit 12
+set sram_channel_least 12
