@@ -249,3 +249,110 @@ scan flop (SDFH, whose chains invert), and none has an asynchronous reset. Chain
 most 2,500 flops, start at the west edge and end at the east edge. Each tile has four
 chains, each through its own top port, and the top has eight chains of its own, so
 ``scan_in`` and ``scan_out`` are 40 bits wide.
+
+Size
+----
+
+The first synthesis of each level (``ROWS`` = 2) replaced the plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - registers
+     - cell area (um²)
+     - placed cells
+   * - ``malva_tile``
+     - 34,000
+     - 32,056
+     - 6,861
+     - 4,207
+     - 34,119
+   * - ``malva_attn`` own logic
+     - 38,000
+     - 59,319
+     - 14,755
+     - 8,322
+     - 74,040
+
+The top's own logic is 56% over the plan. Row statistics (about 21,000 cells, two group
+dot products and five FP32 adders) and scale-and-rotate (about 17,500 cells) were
+planned inside the 38,000, and the register files of ``r``, head and slot hold 5,534 of
+the top's flops. ``ROWS`` = 1 would halve the tiles and take the total to about 190,000
+placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives about
+347,000. ``ROWS`` therefore stays at 2, and the planned top size is 59,000 synthesized
+cells.
+
+Floorplan
+---------
+
+Utilization counts placed cells and macros over the core, each tile as a macro at the
+top. Both outlines are derived from the placed areas.
+
+Tile
+~~~~
+
+The tile's placed cell area is 4,858 um², which at 68% needs 7,145 um² of core. With
+the height held near 100 um for the tile array, the core is 71.98 by 99.36 um (1,333
+sites by 368 rows) and the die 73.06 by 100.44 um. The broadcast group, ``stall``,
+``rst_n``, ``clk`` and ``tile_id`` are on the bottom edge (the inner edge of a north-row
+tile), the score pins on the top edge, ``scan_in`` on the west and ``scan_out`` on the
+east edge. Signals use M1 to M6. Supply straps are on M5 (0.12 um at a 5.4 um pitch)
+and M6 (0.288 um at 5.4 um), with pins on M6.
+
+Top
+~~~
+
+.. list-table:: Top area at 62%
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+   * - standard cells after scan and about 5% of repair buffers
+     - 9,870
+   * - 8 tiles at 73.06 x 100.44 um
+     - 58,707
+   * - 12 fakeram_256x128 at 16.72 x 84 um
+     - 16,854
+   * - 4 fakeram7_64x256 at 33.25 x 46.8 um
+     - 6,224
+   * - total
+     - 91,655
+   * - core at 62%
+     - 147,830
+
+That core is 544 by 272 um at 2:1. The height is then set by the macro field: two rows
+of 84 um SRAMs along the north and south edges and, between them, two 46.8 um macros
+stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. The die is
+557.82 by 278.91 um, and utilization is 60.3% as placed.
+
+From west to east the die holds:
+
+* the parser and row statistics strip, x 0.5 to 33 um, which also holds the input skid;
+* the macro field, x 35 to 180 um. Bank A takes the first two mirrored pairs of the north
+  row, bank B those of the south row, and the rotation tables the third pair of each. The
+  two macros of a pair face a 12 um pin channel. The query macros stack at the west end
+  of the middle band and the gain macros at its east end, pins towards the scale-and-rotate
+  datapath between them;
+* the tile array, four columns from x 190.08 um at an 83.81 um pitch, so column channels
+  are 10.75 um. The south row is placed MX at y 32.4 um and the north row R0 at y 144.72
+  um, which leaves an 11.88 um central channel between their inner edges for the
+  broadcast (east) and the stall (west), and score channels of 31.9 and 33.2 um along the
+  north and south edges;
+* the collector strip, x 516.6 to 557.3 um, with the output skid and the east pins.
+
+Input pins are on the west edge and output pins on the east edge, and there are none on
+the north or south edges. Signals use M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+M8 (1.6 um at a 10.8 um pitch) and M9 (1.6 um at 25 um) carry both rails from bumps 50 um
+apart on each rail. M7 appears only in narrow straps over the tiles, which join their M6
+pins to M8, so that M7 stays free for signals. The top's own rows reach M8 through M5
+straps (0.12 um at 2.7 um) and stacked vias. SRAM supply pins are M4 stripes, crossed by
+M5 straps in a macro grid. The static IR-drop limit of 3% is shared as 2.0% at the top and
+1.0% in the tile, since their drops add. Taps are placed by script in every row,
+including rows in the channels beside macros.

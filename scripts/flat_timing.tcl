@@ -1,0 +1,126 @@
+source flow/settings/common.tcl
+source flow/settings/$::env(LEVEL).tcl
+
+set check_dir $::env(CHECK_DIR)
+
+# libraries of both corners, with the SRAMs but not the tile's own views
+if {[info exists sram_libs]} {
+  set macro_libs [list ss $sram_libs ff $sram_libs]
+}
+read_libraries
+
+# netlists and parasitics
+# The top is read with its hierarchy so that each tile copy takes the tile's extraction
+# under its own instance path.
+set tiles {}
+if {[info exists tile_master]} {
+  read_verilog $::env(TILE_CHECK_DIR)/netlist.v
+}
+read_verilog $check_dir/netlist.v
+link_design -hier $top
+if {[info exists tile_master]} {
+  set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $tile_master" *] {get_full_name $cell}]]
+}
+
+set spef $build_dir/final.spef
+set routed [file exists $spef]
+proc annotate {} {
+  foreach tile $::tiles {
+    read_spef -path $tile $::tile_dir/final.spef
+  }
+  if {$::routed} {
+    read_spef $::spef
+  }
+}
+annotate
+
+# constraints of the functional mode
+# Before the level is routed it has no clock tree either, so the clock stays ideal, every
+# tile included, and skew is not measured.
+set ::clock_tree_built $routed
+read_sdc constraints/$level.func.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  puts "note: $spef is missing, so the wires of $top are not annotated and the clock is ideal"
+}
+
+# slack
+set failures 0
+foreach {corner side} {ss max ss min ff min} {
+  set worst [worst_slack -$side -corner $corner]
+  set total [total_negative_slack -$side -corner $corner]
+  set name [dict get {max setup min hold} $side]
+  set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+  puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $name $corner $worst $total]
+  if {$worst < 0} {
+    incr failures
+  }
+}
+report_checks -path_delay max -corner ss -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner ss -format full_clock_expanded -digits 1
+
+if {!$routed} {
+  puts "flat timing: $failures failures, clock skew not measured"
+  exit [expr {$failures > 0}]
+}
+
+# clock sinks by group
+set groups {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} {
+    continue
+  }
+  if {[lindex [split [get_full_name $pin] /] 0] in $tiles} {
+    dict lappend groups "tile registers" $pin
+  } else {
+    dict lappend groups "$top registers" $pin
+  }
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      dict lappend groups "SRAM clock pins" $pin
+    }
+  }
+}
+
+# arrival of the rising edge at each sink, midway between early and late
+set skew_limit 120
+foreach corner {ss ff} {
+  set every {}
+  dict for {group pins} $groups {
+    set times {}
+    foreach pin $pins {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        lappend times [expr {($early + $late) / 2}]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock arrival at %s, %s: %d sinks, %.1f to %.1f ps, mean %.1f ps" \
+      $corner $group [llength $times] [lindex $times 0] [lindex $times end] $mean]
+    lappend every {*}$times
+  }
+  set every [lsort -real $every]
+  set skew [expr {[lindex $every end] - [lindex $every 0]}]
+  set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+  set verdict [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
+  puts [format "%s clock skew at %s: %.1f ps across %d sinks (limit %d ps), insertion delay %.1f to %.1f ps, mean %.1f ps" \
+    $verdict $corner $skew [llength $every] $skew_limit [lindex $every 0] [lindex $every end] $mean]
+  if {$skew > $skew_limit} {
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "flat timing: $failures failures"
+  exit 1
+}
+puts "flat timing: passed"
