@@ -57,7 +57,66 @@ LAYOUT_COMMAND = env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) FLOW_HOOKS=tools/hooks \
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(TIMED) $(LAYOUT_COMMAND) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null
 
+# the finishing stage writes the final database, DEF and parasitics
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(TIMED) $(LAYOUT_COMMAND) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null
+
+# abstract and one timing view a session
+VIEW_COMMAND = env VIEW_SOURCE=$(VIEW_SOURCE) $(LAYOUT_COMMAND)
+$(BUILD)/$(LEVEL).lef: $(BUILD)/views_lef.sum
+	$(TIMED) env VIEW=lef $(VIEW_COMMAND) -log $(BUILD)/views_lef.log flow/views.tcl > /dev/null
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/views_%.sum
+	$(TIMED) env VIEW=$* $(VIEW_COMMAND) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null
+
 # unit testbench: make unit/dot8 PLUSARGS=+vectors=FILE
 SIMULATE = poppy sim
 unit/%:
 	$(SIMULATE) -f tests/unit/$*_tb.f --top $*_tb $(PLUSARGS)
+
+# reset from an unknown start, in four states: make reset-sim [RESET_SIM_ARGS=+reset_cycles=12]
+RESET_SIM_DIR ?= build/reset_sim
+.PHONY: reset-sim
+reset-sim:
+	mkdir -p $(RESET_SIM_DIR)
+	$(SIMULATE) -f tests/reset_sim/malva_reset_tb.f --top malva_reset_tb --cache $(RESET_SIM_DIR)/cache \
+	  $(RESET_SIM_ARGS) > $(RESET_SIM_DIR)/run.log 2>&1 || { grep -v warning $(RESET_SIM_DIR)/run.log | tail -12; exit 1; }
+	@grep 'reset sim' $(RESET_SIM_DIR)/run.log
+
+# own checks on the layout databases, in build/checks/LEVEL
+CHECK_DIR = build/checks/$(LEVEL)
+TILE_CHECK_DIR = build/checks/malva_tile
+# the netlist comes from the final database once there is one, else from the stitched one
+SCAN_SOURCE = $(if $(wildcard $(BUILD)/final.odb),final,scan_stitch)
+CHECK_COMMAND = env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) CHECK_DIR=$(CHECK_DIR) TILE_CHECK_DIR=$(TILE_CHECK_DIR) \
+  SCAN_SOURCE=$(SCAN_SOURCE) laypnr -no_splash -threads $(THREADS) -exit
+.PHONY: scan-netlist scan-shift flat-timing-run layout-check
+
+# netlist and chain table
+scan-netlist:
+	$(if $(filter malva_attn,$(LEVEL)),$(MAKE) LEVEL=malva_tile BUILD=$(TILE_DIR) scan-netlist)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_COMMAND) -log $(CHECK_DIR)/netlist.log scripts/scan_shift.tcl > /dev/null \
+	  || { grep -E '^(chain|Error)' $(CHECK_DIR)/netlist.log; exit 1; }
+
+# shift through every chain with scan_en held high
+SCAN_SOURCES ?= $(CHECK_DIR)/sources.f
+scan-shift: scan-netlist
+	$(SIMULATE) -nospecify -D DUT=$(LEVEL) -G CHAINS=$$(wc -l < $(CHECK_DIR)/chains.txt) -f $(SCAN_SOURCES) \
+	  --top scan_shift_tb +chains=$(CHECK_DIR)/chains.txt > $(CHECK_DIR)/scan_shift.log 2>&1 \
+	  || { grep -v warning $(CHECK_DIR)/scan_shift.log | tail -12; exit 1; }
+	@grep -E '^(chain|scan shift)' $(CHECK_DIR)/scan_shift.log
+
+# timing of the level with every tile copy flat, from the same netlists
+flat-timing-run: scan-netlist
+	$(CHECK_COMMAND) -log $(CHECK_DIR)/flat_timing.log scripts/flat_timing.tcl > /dev/null \
+	  || { grep -E '^(PASS|FAIL|note|flat|Error)' $(CHECK_DIR)/flat_timing.log; exit 1; }
+	@grep -E '^(PASS|FAIL|clock|note|flat)' $(CHECK_DIR)/flat_timing.log
+
+# floorplan check on the latest layout, whose log the target checks read
+# Its exit status is ignored here because the target checks judge its lines.
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/placed.def))
+layout-check:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/floorplan.log
+	test -z '$(CHECK_LAYOUT)' || { echo 'layout $(CHECK_LAYOUT)'; env CHECK_DEF=$(CHECK_LAYOUT) $(CHECK_COMMAND) \
+	  scripts/check_floorplan.tcl; } > $(CHECK_DIR)/floorplan.log 2>&1 || true
