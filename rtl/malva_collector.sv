@@ -42,12 +42,23 @@ module malva_collector import malva_pkg::*; (
     end
   end
 
+`ifndef SYNTHESIS
+  // checked only after the first reset, since a random start state is not traffic
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && en) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && en) begin
       assert (score_valid == key_valid[DELAY])
         else $error("tile scores out of step with the broadcast");
     end
   end
+`endif
 
   // every score of a key in one cycle, then one beat per enabled cycle
   logic [32*QUERY_ROWS-1:0] scores;

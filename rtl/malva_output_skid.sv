@@ -87,11 +87,22 @@ module malva_output_skid (
     end
   end
 
+`ifndef SYNTHESIS
+  // checked only after the first reset, since a random start state is not traffic
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push_valid && m_axis_tvalid && count == 2'(STORED)))
         else $error("output skid pushed while full");
     end
   end
+`endif
 
 endmodule

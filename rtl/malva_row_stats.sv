@@ -163,12 +163,23 @@ module malva_row_stats
     else if (en) row_pipe <= {row_pipe[MS_STAGE-1:1], row_done};
   end
 
+`ifndef SYNTHESIS
+  // checked only after the first reset, since a random start state is not traffic
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // every finished row has its total at the last pair level
   always_ff @(posedge clk) begin
-    if (!rst && en && row_pipe[SUM_STAGE]) begin
+    if (reset_seen && !rst && en && row_pipe[SUM_STAGE]) begin
       assert (pair_valid_pipe[2][1]) else $error("row_stats: finished row without a total");
     end
   end
+`endif
 
   // head and tag of each row, written at its first beat
   logic [1:0]           write_slot;
