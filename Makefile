@@ -12,8 +12,12 @@ RTL = $(TILE_RTL)
 MACRO_LIBS =
 else ifeq ($(LEVEL),malva_attn)
 RTL = $(ATTN_RTL)
+# the tile's abstract and timing views
+TILE_DIR ?= build/malva_tile
+export TILE_DIR
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  build/malva_tile/malva_tile_SS.lib
+  $(TILE_DIR)/malva_tile_SS.lib
+$(BUILD)/floorplan.sum: $(TILE_DIR)/malva_tile.lef
 else
 $(error LEVEL is malva_tile or malva_attn)
 endif
@@ -21,7 +25,7 @@ endif
 SETTINGS = flow/settings/common.tcl flow/settings/$(LEVEL).tcl constraints/$(LEVEL).func.sdc
 TIMED = /usr/bin/time -f '$(@F): %e s, %M kB' -a -o $(abspath $(BUILD))/times.txt
 
-.PHONY: synth equiv floorplan place cts route check early clean FORCE
+.PHONY: synth equiv floorplan place cts route finish views cts-views picture check early clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -29,6 +33,7 @@ floorplan: $(BUILD)/scan_swap.odb
 place: $(BUILD)/scan_stitch.odb check
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
 
 include tools/tools.mk
 
@@ -45,7 +50,7 @@ $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(RTL) constraints/$(LEVEL).func.sdc tools/synth.tcl $(MACRO_LIBS),$(SYNTH_COMMAND))
 
 # each layout stage reads the database of the one before
-STAGES = floorplan pdn scan_swap place scan_stitch cts route
+STAGES = floorplan pdn scan_swap place scan_stitch cts route finish
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v
 $(BUILD)/pdn.sum: $(BUILD)/floorplan.odb
 $(BUILD)/scan_swap.sum: $(BUILD)/pdn.odb
@@ -53,11 +58,37 @@ $(BUILD)/place.sum: $(BUILD)/scan_swap.odb
 $(BUILD)/scan_stitch.sum: $(BUILD)/place.odb
 $(BUILD)/cts.sum: $(BUILD)/scan_stitch.odb
 $(BUILD)/route.sum: $(BUILD)/cts.odb
+$(BUILD)/finish.sum: $(BUILD)/route.odb
 
 $(STAGES:%=$(BUILD)/%.sum): $(BUILD)/%.sum: FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/$*.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(LAYOUT_COMMAND))
 
 $(BUILD)/placed.def: $(BUILD)/scan_stitch.odb
+$(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb
+
+# GDS from the final DEF, with the kit's cells as instances
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ klayout -zz -r scripts/stream_gds.py > $(BUILD)/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/gds.log; exit 1; }
+
+# abstract and timing views, from the final layout or, for an early start of the top, from the tree
+VIEW_SOURCE ?= final
+VIEW_CORNERS ?= SS TT FF
+views: $(BUILD)/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib)
+cts-views:
+	$(MAKE) LEVEL=$(LEVEL) views VIEW_SOURCE=cts VIEW_CORNERS="SS FF"
+
+VIEW_INPUTS = $(BUILD)/$(VIEW_SOURCE).odb $(if $(filter cts,$(VIEW_SOURCE)),,$(BUILD)/$(VIEW_SOURCE).spef)
+VIEW_STAMPS = $(foreach view,lef SS TT FF,$(BUILD)/views_$(view).sum)
+$(VIEW_STAMPS): $(BUILD)/views_%.sum: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(VIEW_INPUTS) flow/views.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(VIEW_COMMAND) $*)
+
+# layout picture for the documents and run records
+PICTURE = $(BUILD)/$(patsubst malva_%,%,$(LEVEL)).png
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/final.gds scripts/picture.py
+	env GDS=$< PNG=$@ klayout -zz -r scripts/picture.py > $(BUILD)/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # floorplan and scan check on the placed layout
 check: $(BUILD)/placed.def
@@ -80,3 +111,13 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# own checks: scan shift through every chain, flat timing across the hierarchy, and the
+# targets that the sign-off does not judge (both levels, the bench figures and IR drop)
+.PHONY: scan-sim flat-timing targets
+scan-sim: scan-shift
+flat-timing: flat-timing-run
+targets:
+	$(MAKE) LEVEL=malva_tile layout-check
+	$(MAKE) LEVEL=malva_attn layout-check
+	python3 scripts/targets.py

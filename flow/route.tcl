@@ -5,18 +5,25 @@ load_stage cts 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route and repair on its wires
-global_route -congestion_report_file $build_dir/congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file $build_dir/congestion.rpt
 
-# detailed route and fill
+# routes for the moved and added cells
+global_route -verbose -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_design_area
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# detailed route
 detailed_route -output_drc $build_dir/route_drc.rpt
-filler_placement $fill_cells
-check_placement
+check_antennas -report_file $build_dir/antenna.rpt
 
 run_hook routed
 write_db $build_dir/route.odb
