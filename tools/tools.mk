@@ -49,6 +49,35 @@ equiv: $(BUILD)/synth.v
 	cd $(EQUIV_DIR) && $(TIMED) eqcheck --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]*' $(EQUIV_DIR)/run.log
 
+# equivalence of the last netlist of the flow with the RTL, in functional mode
+# scan_en is held at 0, and scan_out, which the RTL ties low and the chains drive, is
+# taken off both sides. At the top the tile is a box, proved at its own level.
+EQUIV_FINAL_DIR = $(shell realpath -m $(BUILD))/equiv_final
+EQUIV_BOXES = $(if $(filter malva_attn,$(LEVEL)),--blackbox malva_tile)
+EQUIV_FINAL_LIBS = $(SYNTH_LIBS)
+equiv-final: scan-netlist
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) $(EQUIV_BOXES) --remove-port scan_out \
+	  -o $(EQUIV_FINAL_DIR)/in/ref.v --findings $(EQUIV_FINAL_DIR)/findings.txt $(abspath $(RTL)) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
+	python3 scripts/drop_port.py $(CHECK_DIR)/netlist.v scan_out $(LEVEL) $(EQUIV_FINAL_DIR)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(LEVEL)'"; \
+	  echo "verilog_design2_top: '$(LEVEL)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQUIV_FINAL_LIBS))))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	  echo "budget_wall_s: 2400"; } > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR) && $(TIMED) eqcheck --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+	@grep -o 'Verdict: [A-Z]*' $(EQUIV_FINAL_DIR)/run.log
+
 # layout, one OpenROAD script a stage
 LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 LAYOUT_COMMAND = env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) FLOW_HOOKS=tools/hooks \
