@@ -121,3 +121,37 @@ targets:
 	$(MAKE) LEVEL=malva_tile layout-check
 	$(MAKE) LEVEL=malva_attn layout-check
 	python3 scripts/targets.py
+
+# layout gate: constraints, legal placement, supplies, unrouted nets and slack of the
+# last database, with misses allowed only where signoff/pending lists them
+.PHONY: gate
+GATE_DEF = $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.def,$(BUILD)/placed.def)
+gate:
+	env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) GATE_DEF=$(GATE_DEF) \
+	  openroad -no_splash -exit scripts/flow_gate.tcl > $(BUILD)/gate.log 2>&1 \
+	  || { grep '^gate' $(BUILD)/gate.log; exit 1; }
+	@grep '^gate' $(BUILD)/gate.log
+
+# continuous integration, the README's test command
+# The function checks of both levels run beside the flow; the flow goes as far as each
+# level has been taken: the tile to its views, the top to placement.
+CI = build/ci
+.PHONY: ci ci-function-tile ci-function-attn ci-flow
+ci:
+	$(MAKE) -j 3 ci-function-tile ci-function-attn ci-flow
+	signoff run signoff/malva_tile.toml -j 4 --early build/malva_tile/placed.def --out $(CI)/malva_tile-early
+	signoff run signoff/malva_attn.toml -j 4 --early build/malva_attn/placed.def --out $(CI)/malva_attn-early
+	$(MAKE) LEVEL=malva_tile gate check
+	$(MAKE) LEVEL=malva_attn gate check
+	$(MAKE) LEVEL=malva_tile equiv-final
+	$(MAKE) LEVEL=malva_attn equiv-final
+
+ci-function-tile:
+	signoff run signoff/malva_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/malva_tile-function
+
+ci-function-attn:
+	signoff run signoff/malva_attn.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/malva_attn-function
+
+ci-flow:
+	$(MAKE) LEVEL=malva_tile finish views
+	$(MAKE) LEVEL=malva_attn place

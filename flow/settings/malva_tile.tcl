@@ -2,8 +2,10 @@ set macro_lefs {}
 set macro_libs {ss {} ff {}}
 
 # floorplan
+# The routed tile holds 5,056 um2 of cells and taps, so a core of 1,386 sites by 368 rows
+# (74.84 x 99.36 um) puts the final utilization at the specification's 68%.
 set core_margin 0.54
-set core_sites 1333
+set core_sites 1386
 set core_rows 368
 set pin_layers {M4 M5}
 set pin_sides {
