@@ -155,3 +155,17 @@ ci-function-attn:
 ci-flow:
 	$(MAKE) LEVEL=malva_tile finish views
 	$(MAKE) LEVEL=malva_attn place
+
+# sign-off of every level from its sources: the tile first, since the top's run needs
+# the tile's own verdict, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=malva_tile finish views
+	signoff run signoff/malva_tile.toml -j 4
+	$(MAKE) LEVEL=malva_attn finish
+	signoff run signoff/malva_attn.toml -j 4
+	$(MAKE) LEVEL=malva_tile scan-sim
+	$(MAKE) LEVEL=malva_attn scan-sim
+	$(MAKE) LEVEL=malva_attn flat-timing
+	$(MAKE) reset-sim
+	$(MAKE) targets
