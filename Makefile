@@ -64,7 +64,9 @@ $(STAGES:%=$(BUILD)/%.sum): $(BUILD)/%.sum: FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/$*.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(LAYOUT_COMMAND))
 
 $(BUILD)/placed.def: $(BUILD)/scan_stitch.odb
-$(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb
+# The empty recipe has make read the dates of the DEF and parasitics again after the
+# finishing stage. Without it the GDS and views are judged against their old dates.
+$(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # GDS from the final DEF, with the kit's cells as instances
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
@@ -169,3 +171,14 @@ signoff:
 	$(MAKE) LEVEL=malva_attn flat-timing
 	$(MAKE) reset-sim
 	$(MAKE) targets
+
+# hand-off views of a level for integration: GDS, LEF, Liberty at each corner, netlist,
+# parasitics and the constraints of both modes
+HANDOFF = build/handoff/$(LEVEL)
+.PHONY: handoff
+handoff: finish views scan-netlist
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib) $(HANDOFF)/
+	cp build/checks/$(LEVEL)/netlist.v $(HANDOFF)/$(LEVEL).v
+	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
