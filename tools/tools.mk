@@ -54,13 +54,16 @@ equiv: $(BUILD)/synth.v
 # taken off both sides. At the top the tile is a box, proved at its own level.
 EQUIV_FINAL_DIR = $(shell realpath -m $(BUILD))/equiv_final
 EQUIV_BOXES = $(if $(filter malva_attn,$(LEVEL)),--blackbox malva_tile)
-EQUIV_FINAL_LIBS = $(SYNTH_LIBS)
+EQUIV_FINAL_LIBS = $(abspath $(SYNTH_LIBS))
+# the top's registers are related only after its pipelined reset has passed
+EQUIV_FINAL_RESET = $(if $(filter malva_attn,$(LEVEL)),echo "reset: {rst_n: 0}"; echo "reset_cycles: 8";)
 equiv-final: scan-netlist
 	rm -rf $(EQUIV_FINAL_DIR)
 	mkdir -p $(EQUIV_FINAL_DIR)/in
 	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) $(EQUIV_BOXES) --remove-port scan_out \
 	  -o $(EQUIV_FINAL_DIR)/in/ref.v --findings $(EQUIV_FINAL_DIR)/findings.txt $(abspath $(RTL)) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
 	python3 scripts/drop_port.py $(CHECK_DIR)/netlist.v scan_out $(LEVEL) $(EQUIV_FINAL_DIR)/in/net.v
+	cp -r $(BUILD)/synth_stages $(EQUIV_FINAL_DIR)/in/
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -72,6 +75,8 @@ equiv-final: scan-netlist
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/synth_stages']"; \
+	  $(EQUIV_FINAL_RESET) \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
 	  echo "budget_wall_s: 2400"; } > $(EQUIV_FINAL_DIR)/job.yaml
