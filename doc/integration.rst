@@ -77,9 +77,9 @@ arrival at the port registers, and the timing views carry the block's insertion 
      - 4.0 ns
 
 Inputs are budgeted for a BUFx4 driver and outputs for a 10 fF load. ``rst_n`` is
-synchronous and active low, and ``s_axis_tready`` rises ``READY_AFTER_RESET`` (3) cycles
-after it is released. The testbench holds it low for 12 cycles, and shorter resets are
-not tested.
+synchronous and active low, must stay low for at least 4 cycles, and ``s_axis_tready``
+rises ``READY_AFTER_RESET`` (3) cycles after it is released. The testbench uses resets of
+4 and 12 cycles.
 
 Flow control
 ------------

@@ -265,7 +265,10 @@ it are in reset:
   in which ``rst_n`` is low, until a score of a new key block is ready. A beat offered
   before then is an ordinary transfer of a score from before the reset.
 
-Both values are in ``malva_pkg`` (3 and 4).
+Both values are in ``malva_pkg`` (3 and 4). ``rst_n`` must stay low for at least
+``OUTPUT_RESET_DELAY`` cycles, so that the reset reaches every register. After a shorter
+reset from power-up, ``m_axis_tvalid`` and ``m_axis_tlast`` are unknown for the
+difference.
 
 Latency and rate
 ----------------

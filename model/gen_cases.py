@@ -187,6 +187,13 @@ def case_reset(case):
     case.query_block(1, SLOTS_LOW)
     case.key_block(6, 0, SLOTS_LOW)
 
+    # third reset while a long block drains through the tiles
+    case.key_block(40, 0, SLOTS_LOW)
+    case.key_block(20, 1, SLOTS_LOW, flag=False)
+    case.reset()
+    case.query_block(0, SLOTS_LOW)
+    case.key_block(5, 0, SLOTS_LOW)
+
 
 def case_halves(case):
     slots = list(range(16)) + list(range(32, 48))
@@ -465,6 +472,200 @@ def case_arith(case):
     ]
     for index, (values, head, slot) in enumerate(keys):
         case.key(values, head, slot, index == len(keys) - 1)
+
+    arith_exact(case, epsilons)
+
+
+# Exact blocks. Epsilon 1.0 dominates the mean square of a row whose elements stay below
+# 2^-3, so R lies within 63 of 2^15 and scaling rounds every element back to itself. With
+# unit gains and an identity slot such a row reaches the tiles unchanged, and a query row
+# of 2^-7 everywhere makes each group sum 2^-7 times the sum of the key's chunk.
+
+EXACT_QUERY = bf16_power(-7)
+SLOT_IDENTITY = 0
+SLOT_ZERO = 6
+SLOT_LARGE = 7
+SLOT_UNIT = 8
+SLOT_NEAR = 9
+SLOT_OVERFLOW = 10
+
+
+def bf16_all_ones(exponent, sign=1):
+    return bf16_power(exponent, sign) | 0x7F
+
+
+def negate(values):
+    return [x ^ 0x8000 if x else 0 for x in values]
+
+
+def cancel_chunks(zeros):
+    """Two chunks whose group sums cancel in the FP32 add to leave zeros leading zeros."""
+    if zeros < 22:
+        return [bf16_power(-4), bf16_power(-5 - zeros)], [bf16_power(-4, 1)]
+    if zeros == 22:
+        return [bf16_power(-5), bf16_power(-5), bf16_power(-27)], [bf16_power(-4, 1)]
+    # 2^24 - 1 units from five products, against one exponent higher
+    return [bf16_power(-4)], [bf16_all_ones(-6), bf16_all_ones(-6), bf16_all_ones(-14),
+                              bf16_all_ones(-14), bf16_all_ones(-21)]
+
+
+def cancel_keys():
+    """Keys that give every leading-zero count of the close path at every tree level."""
+    keys = []
+    for level in range(4):
+        adds = 8 >> level
+        for start in range(0, 24, adds):
+            chunks = [[0] * 8 for _ in range(16)]
+            for index in range(adds):
+                zeros = start + index
+                left, right = cancel_chunks(zeros)
+                if zeros % 2:
+                    left, right = negate(right), negate(left)
+                lane = zeros % 3
+                chunks[(2 * index) << level][lane:lane + len(left)] = left
+                chunks[(2 * index + 1) << level][lane:lane + len(right)] = right
+            keys.append(sum(chunks, []))
+    return keys
+
+
+def group_keys():
+    """Keys whose groups cancel inside the dot product, carry into bit 25 or fall out of range."""
+    narrow = []
+    for shift in range(23):
+        chunk = [bf16_power(-4), bf16_power(-4, 1), bf16_power(-4 - shift)]
+        narrow.append(chunk if shift % 2 else negate(chunk))
+    wide = [
+        [bf16_power(-4)] * 2,
+        [bf16_power(-4)] * 4,
+        [bf16_power(-4)] * 8,
+        [bf16_power(-4)] * 4 + [bf16_power(-26)],
+        [bf16_all_ones(-4, 0)] * 8,
+        negate([bf16_power(-4)] * 6 + [bf16_power(-27), bf16_power(-27)]),
+        [bf16_all_ones(-4, 0)] * 4 + [bf16_power(-12), bf16_power(-20)],
+        [bf16_power(-4), bf16_power(-4), bf16_power(-24)],
+        negate([bf16_all_ones(-4, 0)] * 5),
+    ]
+    # sums at the bottom of the range, and a close-path difference below it
+    tiny = [[bf16_power(-120)], [bf16_power(-119)], [bf16_power(-115), bf16_power(-125)], [bf16_power(-115, 1)]]
+    chunks = [(chunk + [0] * 8)[:8] for chunk in narrow + wide + tiny]
+    chunks += [[0] * 8] * 12
+    return [sum(chunks[start:start + 16], []) for start in (0, 16, 32)]
+
+
+def product(value_a, value_b):
+    """Exact product of two bf16 values in units of 2^-268."""
+    if arith.bf16_is_zero(value_a) or arith.bf16_is_zero(value_b):
+        return 0
+    sign_a, exponent_a, _ = arith.bf16_fields(value_a)
+    sign_b, exponent_b, _ = arith.bf16_fields(value_b)
+    magnitude = arith.bf16_significand(value_a) * arith.bf16_significand(value_b) << (exponent_a + exponent_b)
+    return -magnitude if sign_a ^ sign_b else magnitude
+
+
+def rotation_depth(a, b, cosine, sine, second):
+    """Bits lost to cancellation in one rotation output, None for an exact zero."""
+    if second:
+        terms = (product(a, sine), product(b, cosine))
+    else:
+        terms = (product(a, cosine), -product(b, sine))
+    total = terms[0] + terms[1]
+    if total == 0:
+        return None
+    return max(abs(term) for term in terms).bit_length() - abs(total).bit_length()
+
+
+def near_pairs(rng):
+    return [(bf16_power(rng.randint(-1, 0)) | rng.getrandbits(7), bf16_power(rng.randint(-1, 0)) | rng.getrandbits(7))
+            for _ in range(64)]
+
+
+def bf16_real(value):
+    sign, exponent, fraction = arith.bf16_fields(value)
+    return (-1) ** sign * (128 | fraction) * 2.0 ** (exponent - 134)
+
+
+def rotation_cancel_key(rng, pairs, first_depth):
+    """A key whose pairs meet the slot's pairs with a planned cancellation in one output of each."""
+    values = []
+    for index, (cosine, sine) in enumerate(pairs):
+        second = (index // 4) % 2 == 1
+        target = (first_depth + index // 8) % 17
+        best = None
+        for _ in range(2000):
+            a = bf16_power(rng.randint(-12, -5), rng.getrandbits(1)) | rng.getrandbits(7)
+            if second:
+                ideal = -bf16_real(a) * bf16_real(sine) / bf16_real(cosine)
+            else:
+                ideal = bf16_real(a) * bf16_real(cosine) / bf16_real(sine)
+            spread = 1 << max(2, 8 - target)
+            b = bf16_from_real(ideal) + rng.randint(-spread, spread)
+            if target == 0 and rng.getrandbits(1):
+                b ^= 0x8000
+            depth = rotation_depth(a, b, cosine, sine, second)
+            if depth is None:
+                continue
+            if best is None or abs(depth - target) < abs(best[2] - target):
+                best = (a, b, depth)
+            if depth == target:
+                break
+        values.extend(best[:2])
+    return values
+
+
+def dominant_row(rng, index):
+    """Small values around one large element, which normalizes to about 11.3."""
+    values = [bf16_power(-7 - rng.randint(0, 3), rng.getrandbits(1)) | rng.getrandbits(7) for _ in range(128)]
+    values[index] = bf16_power(0, rng.getrandbits(1))
+    return values
+
+
+def arith_exact(case, epsilons):
+    rng = case.rng
+    unit = [bf16_power(0)] * 128
+
+    # tables for the exact blocks, lane overflow and zero detection
+    epsilons = list(epsilons)
+    epsilons[0] = fp32_from_real(1.0)
+    case.heads(epsilons)
+    case.gains(0, False, unit)
+    case.gains(0, True, unit)
+    lane_gains = gain_row(rng)
+    lane_gains[:8] = [bf16_power(126)] * 8
+    case.gains(6, True, lane_gains)
+    case.rotation(SLOT_ZERO, [(0, 0)] * 64)
+    case.rotation(SLOT_LARGE, [(bf16_power(100), bf16_power(100))] * 64)
+    case.rotation(SLOT_UNIT, [(bf16_power(0), bf16_power(0))] * 64)
+    near = near_pairs(rng)
+    case.rotation(SLOT_NEAR, near)
+    case.rotation(SLOT_OVERFLOW, [(bf16_power(125), 0)] * 64)
+
+    # every close-path depth at every tree level, and groups that cancel inside
+    case.query_block(0, [SLOT_IDENTITY], rows=[[EXACT_QUERY] * 128] * case.query_rows)
+    keys = cancel_keys() + group_keys()
+    for index, values in enumerate(keys):
+        case.key(values, 0, SLOT_IDENTITY, index == len(keys) - 1)
+
+    # rotations that cancel exactly and in part
+    pairs = [bf16_power(-6, rng.getrandbits(1)) | rng.getrandbits(7) for _ in range(64)]
+    equal = [x for pair in pairs for x in (pair, pair)]
+    opposite = [x for pair in pairs for x in (pair, pair ^ 0x8000)]
+    keys = [(equal, 0, SLOT_UNIT), (opposite, 0, SLOT_UNIT)]
+    keys += [(rotation_cancel_key(rng, near, depth), 0, SLOT_NEAR) for depth in (0, 6, 12)]
+
+    # a zero product must stay zero even beside a large factor
+    keys += [(activation_row(rng), 5, SLOT_ZERO), ([0] * 128, 0, SLOT_LARGE)]
+
+    # one infinity in each lane, from the gain and from the rotation
+    keys += [(dominant_row(rng, lane), 6, SLOT_IDENTITY) for lane in range(8)]
+    keys += [(dominant_row(rng, 8 * (lane + 3) + lane), 3, SLOT_OVERFLOW) for lane in range(8)]
+    for index, (values, head, slot) in enumerate(keys):
+        case.key(values, head, slot, index == len(keys) - 1)
+
+    # query rows with one infinity each, in a different lane from block to block
+    for offset in (1, 5):
+        rows = [dominant_row(rng, 8 * (row % 16) + (row + offset) % 8) for row in range(case.query_rows)]
+        case.query_block(3, [SLOT_OVERFLOW], rows=rows)
+        case.key(activation_row(rng), 3, SLOT_IDENTITY, True)
 
 
 def case_holds(case):

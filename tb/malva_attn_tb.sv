@@ -7,7 +7,11 @@ module malva_attn_tb;
   localparam int IN_DEPTH = 32768;
   localparam int OUT_DEPTH = 16384;
   localparam int MARKER_DEPTH = 64;
+  // Phases start with the shortest reset that still clears the east edge before the
+  // release, and markers alternate it with a long one, so a register that only a long
+  // reset flushes is caught.
   localparam int RESET_CYCLES = 12;
+  localparam int SHORT_RESET_CYCLES = OUTPUT_RESET_DELAY;
   localparam int RESET_LEAD = 6;
   localparam int RESET_TRAIL = 8;
   localparam int TAIL_CYCLES = 200;
@@ -477,7 +481,8 @@ module malva_attn_tb;
     scored_beats = 0;
     model_reset();
     reset_from_marker = 1'b0;
-    hold_left = RESET_CYCLES;
+    drive_reset_n = 1'b0;
+    hold_left = SHORT_RESET_CYCLES - 1;
     state = STATE_RESET_HOLD;
   endtask
 
@@ -715,7 +720,7 @@ module malva_attn_tb;
           resets_in_phase++;
           model_reset();
           drive_reset_n = 1'b0;
-          hold_left = RESET_CYCLES;
+          hold_left = (resets_in_phase % 2 == 0 ? RESET_CYCLES : SHORT_RESET_CYCLES) - 1;
           state = STATE_RESET_HOLD;
         end
       end
