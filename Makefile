@@ -135,8 +135,8 @@ gate:
 	@grep '^gate' $(BUILD)/gate.log
 
 # continuous integration, the README's test command
-# The function checks of both levels run beside the flow; the flow goes as far as each
-# level has been taken: the tile to its views, the top to placement.
+# The function checks of both levels run beside the flow, which takes the tile to its
+# views and the top to its routed and filled database.
 CI = build/ci
 .PHONY: ci ci-function-tile ci-function-attn ci-flow
 ci:
@@ -156,7 +156,7 @@ ci-function-attn:
 
 ci-flow:
 	$(MAKE) LEVEL=malva_tile finish views
-	$(MAKE) LEVEL=malva_attn place
+	$(MAKE) LEVEL=malva_attn finish
 
 # sign-off of every level from its sources: the tile first, since the top's run needs
 # the tile's own verdict, then the project's own checks

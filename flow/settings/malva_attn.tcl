@@ -82,10 +82,12 @@ set pdn_connects {
   {M8 M9} {-cut_pitch 0.114}
 }
 
-# The SRAM grid stops 1 um from each SRAM, inside its 2 um placement halo, so that the
-# rails of the rows beside it still meet the core straps.
+# The core grid stops 1 um from each macro, inside its 2 um placement halo, so that the
+# rails of the rows beside it still meet the core straps. At the tiles this also keeps
+# the core M5 straps off their pins and the core M5 to M8 stacks off the tile M7 to M8
+# vias, where an M8 strap crosses a tile edge.
 set pdn_macro_grids {
-  tiles {-cells malva_tile -halo {0 0 0 0}} {
+  tiles {-cells malva_tile -halo {1 1 1 1}} {
     {M6 M7} {-cut_pitch {0.34 0.08}}
     {M7 M8} {}
   }
@@ -126,6 +128,18 @@ set setup_margin 20
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 6
+
+# SRAM clock pins hang on the register tree 40 ps early, the middle of the 0 to 60 ps
+# that their input hold and read paths allow. The feed of each is chosen by a delay
+# model measured at SS: 53 ps for the BUFx8 into the 25 fF clock pin and 0.12 ps for
+# each um of wire to it. Distance costs 0.2 ps a um, to keep those wires short.
+set sram_masters {fakeram_256x128 fakeram7_64x256}
+set sram_clock_pin clk
+set sram_clock_lead 40
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_buffer_delay 53
+set sram_wire_delay 0.12
+set sram_distance_cost 0.2
 
 # scan
 set scan_enable scan_en
