@@ -163,3 +163,10 @@ reason = "with ROWS = 2 every key entry (0 to 127) and query entry (128 to 143) 
 module = "malva_rsqrt"
 text = ["else if (p[41])"]
 reason = "p stays below 2^41 for every seed: all 2^24 pairs of exponent parity and fraction give at most 2,198,972,989,440, so the branch that the specification keeps is never taken"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan_in carries data only in the shift mode; in the func mode scan_en is held at 0, so no flop takes a scan input and the func SDC times only its hold"
