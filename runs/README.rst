@@ -75,3 +75,14 @@ are in the files named in the last column.
      - 60.3%
      - 07429c6
      - ``attn_placement.rst``
+   * - attn-3
+     - ``malva_attn``
+     - routed, sign-off layout, slack, electrical and clocks
+     - +23.0 (flow gate), +13.6 (flat)
+     - 0
+     - +6.3 (flow gate), +6.9 at FF (flat)
+     - 0
+     - 0
+     - 12,813, 63.0%
+     - 01862a0
+     - ``attn_back_end.rst``
