@@ -263,26 +263,28 @@ The first synthesis of each level (``ROWS`` = 2) replaced the plan's estimates.
      - synthesized cells
      - registers
      - cell area (um²)
-     - placed cells
+     - routed cells
    * - ``malva_tile``
      - 34,000
      - 32,056
      - 6,861
      - 4,207
-     - 34,119
+     - 35,155
    * - ``malva_attn`` own logic
      - 38,000
      - 59,319
      - 14,755
      - 8,322
-     - 74,040
+     - 100,758
 
 The top's own logic is 56% over the plan. Row statistics (about 21,000 cells, two group
 dot products and five FP32 adders) and scale-and-rotate (about 17,500 cells) were
 planned inside the 38,000, and the register files of ``r``, head and slot hold 5,534 of
 the top's flops. ``ROWS`` = 1 would halve the tiles and take the total to about 190,000
 placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives about
-347,000. ``ROWS`` therefore stays at 2, and the planned top size is 59,000 synthesized
+382,000 routed cells (8 x 35,155 + 100,758). The top's routed count includes about
+26,000 clock-tree, hold and repair buffers, most of them on the scan enable, the tile
+score wires to the collector and the SRAM read data. ``ROWS`` therefore stays at 2, and the planned top size is 59,000 synthesized
 cells.
 
 Floorplan
