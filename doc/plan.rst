@@ -283,8 +283,9 @@ planned inside the 38,000, and the register files of ``r``, head and slot hold 5
 the top's flops. ``ROWS`` = 1 would halve the tiles and take the total to about 190,000
 placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives about
 382,000 routed cells (8 x 35,155 + 100,758). The top's routed count includes about
-26,000 clock-tree, hold and repair buffers, most of them on the scan enable, the tile
-score wires to the collector and the SRAM read data. ``ROWS`` therefore stays at 2, and the planned top size is 59,000 synthesized
+41,000 cells added after synthesis by repair, the clock tree and hold fixing; at
+placement the largest shares were the scan enable tree, the tile score wires to the
+collector and the SRAM read data. ``ROWS`` therefore stays at 2, and the planned top size is 59,000 synthesized
 cells.
 
 Floorplan
