@@ -68,9 +68,10 @@ $(BUILD)/placed.def: $(BUILD)/scan_stitch.odb
 # finishing stage. Without it the GDS and views are judged against their old dates.
 $(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
-# GDS from the final DEF, with the kit's cells as instances
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
-	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ klayout -zz -r scripts/stream_gds.py > $(BUILD)/gds.log 2>&1 \
+# GDS from the final DEF, with the kit's cells as instances and each tile drawn from its own GDS
+GDS_MACROS = $(if $(filter malva_attn,$(LEVEL)),$(TILE_DIR)/malva_tile.lef $(TILE_DIR)/final.gds)
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py $(GDS_MACROS)
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ MACROS="$(GDS_MACROS)" klayout -zz -r scripts/stream_gds.py > $(BUILD)/gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/gds.log; exit 1; }
 
 # abstract and timing views, from the final layout or, for an early start of the top, from the tree
