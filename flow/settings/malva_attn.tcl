@@ -65,7 +65,9 @@ set macro_slots {
 # M8 keeps to the gaps between the M6 pairs (5.4 um pitch), or the stacks would short to
 # them. V6 and V8 take wider cut pitches than the default arrays, which break the spacing
 # rules of the kit. The M5 straps are twice as dense as the tile's, because the rails
-# reach M8 only through them.
+# reach M8 only through them. A stack under a full M8 strap would leave M6 pads 1.57 um
+# tall, over the 0.64 um that the kit allows across M6, so each stack takes at most
+# seven rows of cuts (0.53 um).
 set pdn_pin_layers {M9}
 set pdn_rails {M1 M2}
 set pdn_straps {
@@ -78,7 +80,7 @@ set pdn_connects {
   {M1 M2} {}
   {M2 M5} {}
   {M5 M6} {}
-  {M5 M8} {-cut_pitch {0.34 0.08}}
+  {M5 M8} {-cut_pitch {0.34 0.08} -max_rows 7}
   {M8 M9} {-cut_pitch 0.114}
 }
 
@@ -94,7 +96,7 @@ set pdn_macro_grids {
   srams {-cells {fakeram_256x128 fakeram7_64x256} -halo {1 1 1 1}} {
     {M4 M5} {}
     {M5 M6} {}
-    {M5 M8} {-cut_pitch {0.34 0.08}}
+    {M5 M8} {-cut_pitch {0.34 0.08} -max_rows 7}
   }
 }
 set pdn_macro_straps {
