@@ -30,14 +30,14 @@ equiv: $(BUILD)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(BUILD)/synth.v $(BUILD)/synth_stages $(EQUIV_DIR)/in/
-	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
+	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(abspath $(SYNTH_LIBS))) $(EQUIV_BOXES) -o $(EQUIV_DIR)/in/ref.v \
 	  --findings $(EQUIV_DIR)/findings.txt $(abspath $(RTL)) > $(EQUIV_DIR)/ref.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(LEVEL)'"; \
 	  echo "verilog_design2_top: '$(LEVEL)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SYNTH_LIBS))))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(abspath $(SYNTH_LIBS)))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -55,17 +55,21 @@ equiv: $(BUILD)/synth.v
 EQUIV_FINAL_DIR = $(shell realpath -m $(BUILD))/equiv_final
 EQUIV_BOXES = $(if $(filter malva_attn,$(LEVEL)),--blackbox malva_tile)
 EQUIV_FINAL_LIBS = $(abspath $(SYNTH_LIBS))
-# the top's registers are related only after its pipelined reset has passed
-EQUIV_FINAL_RESET = $(if $(filter malva_attn,$(LEVEL)),echo "reset: {rst_n: 0}"; echo "reset_cycles: 8";)
+# The top's netlist is proved against its synthesized netlist, whose registers it keeps
+# by name, and that netlist against the RTL by the equiv target. Proved against the RTL
+# at once, the search found no relation between the registers in 40 minutes.
+EQUIV_FINAL_GOLDEN = $(if $(filter malva_attn,$(LEVEL)),gold.v,ref.v)
+EQUIV_FINAL_HINTS = $(if $(filter malva_attn,$(LEVEL)),,echo "hints: ['in/synth_stages']";)
 equiv-final: scan-netlist
 	rm -rf $(EQUIV_FINAL_DIR)
 	mkdir -p $(EQUIV_FINAL_DIR)/in
 	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) $(EQUIV_BOXES) --remove-port scan_out \
 	  -o $(EQUIV_FINAL_DIR)/in/ref.v --findings $(EQUIV_FINAL_DIR)/findings.txt $(abspath $(RTL)) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
 	python3 scripts/drop_port.py $(CHECK_DIR)/netlist.v scan_out $(LEVEL) $(EQUIV_FINAL_DIR)/in/net.v
+	python3 scripts/drop_port.py $(BUILD)/synth.v scan_out $(LEVEL) $(EQUIV_FINAL_DIR)/in/gold.v
 	cp -r $(BUILD)/synth_stages $(EQUIV_FINAL_DIR)/in/
 	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(EQUIV_FINAL_GOLDEN)', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(LEVEL)'"; \
 	  echo "verilog_design2_top: '$(LEVEL)'"; \
@@ -75,11 +79,10 @@ equiv-final: scan-netlist
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/synth_stages']"; \
-	  $(EQUIV_FINAL_RESET) \
+	  $(EQUIV_FINAL_HINTS) \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
-	  echo "budget_wall_s: 2400"; } > $(EQUIV_FINAL_DIR)/job.yaml
+	  echo "budget_wall_s: 1200"; } > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $(EQUIV_FINAL_DIR) && $(TIMED) eqcheck --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]*' $(EQUIV_FINAL_DIR)/run.log
 
