@@ -26,6 +26,11 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real
 # build folder with copies of its inputs one level down.
 EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
+# The top's reference holds x where a read can pass the end of an array (the collector's
+# score beats, the output skid's three entries), so an x there may be any value. Its
+# registers relate only after the pipelined reset has passed.
+EQUIV_X = $(if $(filter malva_attn,$(LEVEL)),dont_care,free)
+EQUIV_RESET = $(if $(filter malva_attn,$(LEVEL)),echo "reset: {rst_n: 0}"; echo "reset_cycles: 8";)
 equiv: $(BUILD)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -39,10 +44,11 @@ equiv: $(BUILD)/synth.v
 	  echo "verilog_design2_top: '$(LEVEL)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(abspath $(SYNTH_LIBS)))))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(EQUIV_X)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['in/synth_stages']"; \
+	  $(EQUIV_RESET) \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
 	  echo "budget_wall_s: 1800"; } > $(EQUIV_DIR)/job.yaml
@@ -56,7 +62,7 @@ EQUIV_FINAL_DIR = $(shell realpath -m $(BUILD))/equiv_final
 EQUIV_BOXES = $(if $(filter malva_attn,$(LEVEL)),--blackbox malva_tile)
 EQUIV_FINAL_LIBS = $(abspath $(SYNTH_LIBS))
 # The top's netlist is proved against its synthesized netlist, whose registers it keeps
-# by name, and that netlist against the RTL by the equiv target. Proved against the RTL
+# by name, and that netlist against the RTL by the equiv rule. Proved against the RTL
 # at once, the search found no relation between the registers in 40 minutes.
 EQUIV_FINAL_GOLDEN = $(if $(filter malva_attn,$(LEVEL)),gold.v,ref.v)
 EQUIV_FINAL_HINTS = $(if $(filter malva_attn,$(LEVEL)),,echo "hints: ['in/synth_stages']";)
