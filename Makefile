@@ -147,7 +147,7 @@ ci:
 	$(MAKE) LEVEL=malva_tile gate check
 	$(MAKE) LEVEL=malva_attn gate check
 	$(MAKE) LEVEL=malva_tile equiv-final
-	$(MAKE) LEVEL=malva_attn equiv-final || grep -q '^equiv-final-malva_attn ' signoff/pending
+	$(MAKE) LEVEL=malva_attn equiv equiv-final
 
 ci-function-tile:
 	signoff run signoff/malva_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/malva_tile-function
