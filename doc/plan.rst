@@ -292,18 +292,20 @@ Floorplan
 ---------
 
 Utilization counts placed cells and macros over the core, each tile as a macro at the
-top. Both outlines are derived from the placed areas.
+top. Both outlines are derived from the routed areas. The RTL is frozen at commit
+886c099, and the outlines below are those that the utilization targets give for it: the
+tile die is 75.92 by 100.44 um and the top die 557.82 by 278.91 um.
 
 Tile
 ~~~~
 
-The tile's placed cell area is 4,858 um², which at 68% needs 7,145 um² of core. With
-the height held near 100 um for the tile array, the core is 71.98 by 99.36 um (1,333
-sites by 368 rows) and the die 73.06 by 100.44 um. The broadcast group, ``stall``,
-``rst_n``, ``clk`` and ``tile_id`` are on the bottom edge (the inner edge of a north-row
-tile), the score pins on the top edge, ``scan_in`` on the west and ``scan_out`` on the
-east edge. Signals use M1 to M6. Supply straps are on M5 (0.12 um at a 5.4 um pitch)
-and M6 (0.288 um at 5.4 um), with pins on M6.
+The routed tile holds 5,006 um² of cells and taps. At 68% that needs 7,362 um² of core,
+and with the height held near 100 um for the tile array the core is 1,386 sites by 368
+rows (74.84 by 99.36 um) and the die 75.92 by 100.44 um. Sign-off measures 67.8% on it.
+The broadcast group, ``stall``, ``rst_n``, ``clk`` and ``tile_id`` are on the bottom
+edge (the inner edge of a north-row tile), the score pins on the top edge, ``scan_in`` on
+the west and ``scan_out`` on the east edge. Signals use M1 to M6. Supply straps are on
+M5 (0.12 um at a 5.4 um pitch) and M6 (0.288 um at 5.4 um), with pins on M6.
 
 Top
 ~~~
@@ -315,21 +317,24 @@ Top
      - area (um²)
    * - standard cells after scan and about 5% of repair buffers
      - 9,870
-   * - 8 tiles at 73.06 x 100.44 um
-     - 58,707
+   * - 8 tiles at 75.92 x 100.44 um
+     - 61,006
    * - 12 fakeram_256x128 at 16.72 x 84 um
      - 16,854
    * - 4 fakeram7_64x256 at 33.25 x 46.8 um
      - 6,224
    * - total
-     - 91,655
+     - 93,954
    * - core at 62%
-     - 147,830
+     - 151,539
 
-That core is 544 by 272 um at 2:1. The height is then set by the macro field: two rows
+That core is 550 by 275 um at 2:1. The height is then set by the macro field: two rows
 of 84 um SRAMs along the north and south edges and, between them, two 46.8 um macros
-stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. The die is
-557.82 by 278.91 um, and utilization is 60.3% as placed.
+stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. The core is
+556.74 by 277.83 um and the die 557.82 by 278.91 um. The routed top holds 12,813 um² of
+cells and taps, more than the estimate, so sign-off measures 63.0%, one point above the
+target. At exactly 62% the core would be 562.5 um wide; the die was kept, because the
+floorplan check allows one point and a wider die moves every macro slot.
 
 From west to east the die holds:
 
@@ -340,7 +345,7 @@ From west to east the die holds:
   of the middle band and the gain macros at its east end, pins towards the scale-and-rotate
   datapath between them;
 * the tile array, four columns from x 190.08 um at an 83.81 um pitch, so column channels
-  are 10.75 um. The south row is placed MX at y 32.4 um and the north row R0 at y 144.72
+  are 7.88 um. The south row is placed MX at y 32.4 um and the north row R0 at y 144.72
   um, which leaves an 11.88 um central channel between their inner edges for the
   broadcast (east) and the stall (west), and score channels of 31.9 and 33.2 um along the
   north and south edges;
