@@ -332,9 +332,10 @@ That core is 550 by 275 um at 2:1. The height is then set by the macro field: tw
 of 84 um SRAMs along the north and south edges and, between them, two 46.8 um macros
 stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. The core is
 556.74 by 277.83 um and the die 557.82 by 278.91 um. The routed top holds 12,813 um² of
-cells and taps, more than the estimate, so sign-off measures 63.0%, one point above the
-target. At exactly 62% the core would be 562.5 um wide; the die was kept, because the
-floorplan check allows one point and a wider die moves every macro slot.
+cells and taps, more than the estimate, so sign-off measures 63.0% and the project's
+target check 63.1%, over the 62% target. At exactly 62% the core would be 565.6 um wide,
+9 um more, which the collector strip at the east edge can take without moving a macro.
+The die was kept for this pass, and the miss is on the pending list.
 
 From west to east the die holds:
 
