@@ -269,20 +269,21 @@ The first synthesis of each level (``ROWS`` = 2) replaced the plan's estimates.
      - 32,056
      - 6,861
      - 4,207
-     - 35,155
+     - 34,903
    * - ``malva_attn`` own logic
      - 38,000
      - 59,319
      - 14,755
      - 8,322
-     - 100,758
+     - 100,658
 
 The top's own logic is 56% over the plan. Row statistics (about 21,000 cells, two group
 dot products and five FP32 adders) and scale-and-rotate (about 17,500 cells) were
 planned inside the 38,000, and the register files of ``r``, head and slot hold 5,534 of
 the top's flops. ``ROWS`` = 1 would halve the tiles and take the total to about 190,000
 placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives about
-382,000 routed cells (8 x 35,155 + 100,758). The top's routed count includes about
+380,000 routed cells (8 x 34,903 + 100,658, run attn-4) and 315,039 logic cells over
+both levels by the sign-off's count. The top's routed count includes about
 41,000 cells added after synthesis by repair, the clock tree and hold fixing; at
 placement the largest shares were the scan enable tree, the tile score wires to the
 collector and the SRAM read data. ``ROWS`` therefore stays at 2, and the planned top size is 59,000 synthesized
@@ -293,8 +294,9 @@ Floorplan
 
 Utilization counts placed cells and macros over the core, each tile as a macro at the
 top. Both outlines are derived from the routed areas. The RTL is frozen at commit
-886c099, and the outlines below are those that the utilization targets give for it: the
-tile die is 75.92 by 100.44 um and the top die 557.82 by 278.91 um.
+886c099. For it the utilization targets give a tile die of 75.92 by 100.44 um, which is
+built, and a top die of 568.0 by 278.91 um, where this pass built 557.82 by 278.91 um
+(see Top).
 
 Tile
 ~~~~
@@ -331,10 +333,10 @@ Top
 That core is 550 by 275 um at 2:1. The height is then set by the macro field: two rows
 of 84 um SRAMs along the north and south edges and, between them, two 46.8 um macros
 stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. The core is
-556.74 by 277.83 um and the die 557.82 by 278.91 um. The routed top holds 12,813 um² of
-cells and taps, more than the estimate, so sign-off measures 63.0% and the project's
-target check 63.1%, over the 62% target. At exactly 62% the core would be 565.6 um wide,
-9 um more, which the collector strip at the east edge can take without moving a macro.
+556.74 by 277.83 um and the die 557.82 by 278.91 um. The routed top holds 13,049 um² of
+cells and taps, more than the estimate, so sign-off measures 63.1% (run attn-4), over
+the 62% target. At exactly 62% the core would be 567.0 um wide, 10 um more, which the
+collector strip at the east edge can take without moving a macro.
 The die was kept for this pass, and the miss is on the pending list.
 
 From west to east the die holds:

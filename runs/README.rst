@@ -86,3 +86,25 @@ are in the files named in the last column.
      - 12,813, 63.0%
      - 01862a0
      - ``attn_back_end.rst``
+   * - tile-4
+     - ``malva_tile``
+     - routed, whole sign-off: PASS
+     - +24.4
+     - 0
+     - +7.3 at FF
+     - 0
+     - 0
+     - 5,006, 67.8%
+     - 118f40e
+     - ``attn_signoff.rst``
+   * - attn-4
+     - ``malva_attn``
+     - routed, whole sign-off: PASS
+     - +29.3 (sign-off), +13.6 (flat)
+     - 0
+     - +5.5 at FF (sign-off), +1.2 at FF (flat)
+     - 0
+     - 0
+     - 13,049, 63.1%
+     - 51352ce
+     - ``attn_signoff.rst``
