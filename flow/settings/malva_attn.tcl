@@ -12,9 +12,11 @@ set macro_libs [list \
 # floorplan
 # The core height is set by the macro field: two rows of 84 um SRAMs, two 46.8 um macros
 # in the middle band with a 12 um channel between them, and 2 um gaps. That is 277.83 um
-# (1029 rows), a little above what 62% utilization asks, so the die is 557.82 x 278.91 um.
+# (1029 rows). The width gives 62% on the routed cells and macros (13,049 um2 and
+# 84,085 um2), so the die is 568.08 x 278.91 um; the width beyond the tiles goes to the
+# collector strip.
 set core_margin 0.54
-set core_sites 10310
+set core_sites 10500
 set core_rows 1029
 set pin_layers {M4 M5}
 set pin_sides {
@@ -116,7 +118,7 @@ set placement_regions {
   west_strip {0.54 0.54 33.00 278.37} {
     u_input_skid.* u_parser.* u_row_stats.* u_stall_parser.*
   }
-  east_strip {516.60 0.54 557.28 278.37} {
+  east_strip {516.60 0.54 567.54 278.37} {
     u_collector.* u_output_skid.* u_stall_port.* u_stall_collector.*
   }
 }
