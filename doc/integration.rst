@@ -37,7 +37,7 @@ typical only, so every figure that depends on them is an estimate.
 Outline, pins and layers
 ------------------------
 
-The top is 557.82 by 278.91 um. The stream input, ``clk``, ``rst_n``, ``scan_en`` and
+The top is 568.08 by 278.91 um. The stream input, ``clk``, ``rst_n``, ``scan_en`` and
 ``scan_in`` are on the west edge; the score stream, ``scan_out`` and ``m_axis_tready`` are
 on the east edge. No signal pin is on the north or south edge. Signal pins are on M4 and
 M5. The block uses M1 to M7 for signals, so chip routing may cross it on M8 and M9 only

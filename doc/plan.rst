@@ -275,14 +275,14 @@ The first synthesis of each level (``ROWS`` = 2) replaced the plan's estimates.
      - 59,319
      - 14,755
      - 8,322
-     - 100,658
+     - 100,873
 
 The top's own logic is 56% over the plan. Row statistics (about 21,000 cells, two group
 dot products and five FP32 adders) and scale-and-rotate (about 17,500 cells) were
 planned inside the 38,000, and the register files of ``r``, head and slot hold 5,534 of
 the top's flops. ``ROWS`` = 1 would halve the tiles and take the total to about 190,000
 placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives about
-380,000 routed cells (8 x 34,903 + 100,658, run attn-4) and 315,039 logic cells over
+380,000 routed cells (8 x 34,903 + 100,873, run attn-5) and 315,039 logic cells over
 both levels by the sign-off's count. The top's routed count includes about
 41,000 cells added after synthesis by repair, the clock tree and hold fixing; at
 placement the largest shares were the scan enable tree, the tile score wires to the
@@ -294,9 +294,8 @@ Floorplan
 
 Utilization counts placed cells and macros over the core, each tile as a macro at the
 top. Both outlines are derived from the routed areas. The RTL is frozen at commit
-886c099. For it the utilization targets give a tile die of 75.92 by 100.44 um, which is
-built, and a top die of 568.0 by 278.91 um, where this pass built 557.82 by 278.91 um
-(see Top).
+886c099. For it the utilization targets give a tile die of 75.92 by 100.44 um and a top die of
+568.08 by 278.91 um, and both are built.
 
 Tile
 ~~~~
@@ -332,12 +331,12 @@ Top
 
 That core is 550 by 275 um at 2:1. The height is then set by the macro field: two rows
 of 84 um SRAMs along the north and south edges and, between them, two 46.8 um macros
-stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. The core is
-556.74 by 277.83 um and the die 557.82 by 278.91 um. The routed top holds 13,049 um² of
-cells and taps, more than the estimate, so sign-off measures 63.1% (run attn-4), over
-the 62% target. At exactly 62% the core would be 567.0 um wide, 10 um more, which the
-collector strip at the east edge can take without moving a macro.
-The die was kept for this pass, and the miss is on the pending list.
+stacked with a 12 um channel and 2 um gaps, 277.83 um (1,029 rows) in all. On a core 556.74 um
+wide the routed top (run attn-4) held 13,049 um² of cells and taps, more than the
+estimate, and sign-off measured 63.1%. The core was then widened to 567.0 um (10,500
+sites), the extra width going to the collector strip at the east edge so that no macro
+moves, and the die is 568.08 by 278.91 um. The project's target check reads 61.8% on it
+(run attn-5).
 
 From west to east the die holds:
 
@@ -352,7 +351,7 @@ From west to east the die holds:
   um, which leaves an 11.88 um central channel between their inner edges for the
   broadcast (east) and the stall (west), and score channels of 31.9 and 33.2 um along the
   north and south edges;
-* the collector strip, x 516.6 to 557.3 um, with the output skid and the east pins.
+* the collector strip, x 516.6 to 567.5 um, with the output skid and the east pins.
 
 Input pins are on the west edge and output pins on the east edge, and there are none on
 the north or south edges. Signals use M1 to M7.

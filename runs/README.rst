@@ -108,3 +108,14 @@ are in the files named in the last column.
      - 13,049, 63.1%
      - 51352ce
      - ``attn_signoff.rst``
+   * - attn-5
+     - ``malva_attn``
+     - routed, core 567.0 um wide, whole sign-off: PASS
+     - +28.1 (sign-off), +13.6 (flat)
+     - 0
+     - +8.4 at FF (sign-off), +7.5 at FF (flat)
+     - 0
+     - 0
+     - 12,806, 61.8%
+     - efd30b0
+     - ``attn_signoff.rst``

@@ -110,4 +110,58 @@ and the tiles at nothing: that run's note named ``malva_tile`` among the macros 
 only by Liberty, whose tile views carry no power.
 
 Not run on this layout: a second draw of DRC windows (``--seed``). Missed: the top's
-utilization of 62%, which needs a core about 10 um wider (listed in ``signoff/pending``).
+utilization of 62%, which needs a core about 10 um wider.
+
+Wider core (attn-5)
+-------------------
+
+The core was widened from 10,310 to 10,500 sites (567.0 um, die 568.08 by 278.91 um), the
+extra width going to the collector strip east of the tiles, so that no macro moved. The
+grid gained a VSS bump column at x 562.24, whose 25 points joined ``power.sources``. The
+top was rebuilt from its floorplan at efd30b0 and given a second whole run
+(``--out build/signoff-wide --record``):
+
+::
+
+    PASS  slack        36 of 36 items passed, 625 s
+    PASS  drc          3 of 3 items passed, 3806 s
+            note: the deck ran on 320 of the die's 1596 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 5479 s
+    SIGNOFF PASS malva_attn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attn-4
+     - attn-5
+   * - utilization (sign-off, own check)
+     - 63.14%, 63.1%
+     - 61.84%, 61.8%
+   * - setup slack, sign-off (SS)
+     - +29.3 ps
+     - +28.1 ps
+   * - hold slack, sign-off (FF)
+     - +5.5 ps
+     - +8.4 ps
+   * - flat hold at SS and FF
+     - +9.4 ps, +1.2 ps
+     - +22.5 ps, +7.5 ps
+   * - clock skew across the hierarchy at SS and FF
+     - 74.9 ps, 54.2 ps
+     - 62.6 ps, 39.2 ps
+   * - placed cells, cell area
+     - 100,658, 13,049 um²
+     - 100,873, 12,806 um²
+   * - SLVT share (own check)
+     - 26.2%
+     - 20.6%
+   * - static IR drop, power at FF
+     - 1.63%, 331.9 mW
+     - 1.62%, 329.1 mW
+
+On the wider core repair chose fewer SLVT cells, and the flat hold at FF regained its
+margin. The project's checks on this layout also
+passed: the layout gate (setup +21.7 ps, hold +8.3 ps, no unrouted net), the floorplan
+and scan check, the scan shift simulation through all 40 chains and the target checks.
+``runs/signoff.csv`` holds this run's figures.
