@@ -9,7 +9,8 @@ DEF reader made without the tile's LEF, so the mirrored south tiles were placed 
 their height and the tile cell was not drawn as in its own library. The stream now reads
 the tile's LEF with the kit's and overwrites the abstract with the tile's own GDS. The
 cells that both GDS files hold (the kit's cells and the router's vias) were compared
-shape by shape before the merge and are equal.
+shape by shape before the merge and are equal. ``signoff run --only lvs`` on the GDS
+streamed so then passed every item but the pending row for LVS itself, which was removed.
 
 DRC, on the windows drawn for the old grid, found 1,519 markers of ``M6.W.2`` inside the
 windows: the M5 to M8 stacks under the full 1.6 um M8 straps left M6 landing pads 1.57 um
@@ -37,7 +38,9 @@ Whole run (attn-4)
 ------------------
 
 ``signoff run signoff/malva_attn.toml -j 12 --record`` on the layout rebuilt at 402edbb,
-started at 51352ce:
+started at 51352ce. A first start was stopped after 45 minutes, with every check so far
+passing, because the pending row for the top's missing record would have failed a run
+that writes that record; the row was removed and the run started again:
 
 ::
 
