@@ -59,5 +59,5 @@ max = 46
 
 [[goal]]
 figure = "die_area_um2"
-min = 157650
-max = 158450
+min = 151700
+max = 154200

@@ -26,5 +26,5 @@ uncertainty_ns = [0.008, 0.025]
 
 [[goal]]
 figure = "die_area_um2"
-min = 7590
-max = 7630
+min = 7475
+max = 7580

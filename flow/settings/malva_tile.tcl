@@ -2,10 +2,12 @@ set macro_lefs {}
 set macro_libs {ss {} ff {}}
 
 # floorplan
-# The routed tile holds 5,056 um2 of cells and taps, so a core of 1,386 sites by 368 rows
-# (74.84 x 99.36 um) puts the final utilization at the specification's 68%.
+# The routed tile holds 4,991 um2 of cells and taps, so a core of 1,370 sites by 368 rows
+# (73.98 x 99.36 um) puts the final utilization at the specification's 68%. The width
+# moves in steps of 16 sites (0.864 um, two steps of the top's placement grid) and the
+# height stays, so the tiles keep their track alignment in the array.
 set core_margin 0.54
-set core_sites 1386
+set core_sites 1370
 set core_rows 368
 set pin_layers {M4 M5}
 set pin_sides {
