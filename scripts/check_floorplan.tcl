@@ -42,10 +42,26 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
+puts [format "cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.2f%%" \
   $cells $cell_area $macro_area $core_area $utilization]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.1f%% is not within %g points of %g%%" $utilization $utilization_tolerance $utilization_target]
+
+# A placed layout lacks the tree, hold and repair cells that routing adds, so its
+# utilization may fall short of the target by that growth.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set lowest [expr {$utilization_target - $utilization_tolerance}]
+if {!$routed} {
+  set lowest [expr {$lowest - $placed_utilization_growth}]
+}
+set highest [expr {$utilization_target + $utilization_tolerance}]
+puts [format "%s layout, utilization allowed %.2f%% to %.2f%%" [expr {$routed ? "routed" : "placed"}] $lowest $highest]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "utilization %.2f%% is outside %.2f%% to %.2f%%" $utilization $lowest $highest]
 }
 
 # outline

@@ -10,7 +10,8 @@ import tomllib
 from pathlib import Path
 
 LEVELS = ("malva_tile", "malva_attn")
-UTILIZATION_TOLERANCE = 1.0
+# utilization is given in whole percent and read to the nearest point
+UTILIZATION_TOLERANCE = 0.5
 IR_DROP_SUM_LIMIT = 3.0
 
 # The plan places only the chain ends of the tile: inputs west, outputs east.
@@ -132,7 +133,7 @@ def check_layout(results, level, log_path, interface):
         utilization = float(match.group(1))
         target = values["utilization_target"]
         results.judge(f"{level} utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                      f"{utilization:.1f}% in {layout}, target {target:g}% within {UTILIZATION_TOLERANCE:g} point")
+                      f"{utilization:.2f}% in {layout}, target {target:g}% to the nearest point")
     else:
         results.skip(f"{level} utilization", f"no utilization in {log_path}")
 

@@ -58,5 +58,8 @@ set scan_hop_limit 25
 
 # targets for the floorplan check
 set utilization_target 68
-set utilization_tolerance 4
+# The target is read to the nearest point. Routing adds 2.1 points of cells to the placed
+# tile (65.9% placed, 68.0% routed; release 1.0 read 65.2% and 67.1%).
+set utilization_tolerance 0.5
+set placed_utilization_growth 2.1
 set top_signal_layer M6
