@@ -39,15 +39,15 @@ malva_tile,bench_skid_peak_beats,3
 malva_tile,bench_stall_cycles,0
 malva_tile,bench_wait_push_cycles,1
 malva_tile,bench_window_key_rate_pct,28.8
-malva_tile,cell_area_um2,4958.63
-malva_tile,core_area_um2,7436.5
-malva_tile,die_area_um2,7625.81
+malva_tile,cell_area_um2,4965.66
+malva_tile,core_area_um2,7350.65
+malva_tile,die_area_um2,7539.03
 malva_tile,excepted_endpoints,0
 malva_tile,exceptions,1
-malva_tile,hold_slack_ns,0.007819
+malva_tile,hold_slack_ns,0.008299
 malva_tile,period_ns,0.74
-malva_tile,power_mw,22.0304
-malva_tile,setup_slack_ns,0.024501
+malva_tile,power_mw,22.0043
+malva_tile,setup_slack_ns,0.021936
 malva_tile,synth_cells,32056
 malva_tile,timed_endpoints,34815
-malva_tile,wire_length_um,151781
+malva_tile,wire_length_um,153833
