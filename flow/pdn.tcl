@@ -36,16 +36,27 @@ foreach {name options connects} $pdn_macro_grids {
 
 pdngen
 
-# bump sites on the top straps, one rail every bump_pitch in x and y and the other rail
-# half a pitch away in y, each written as points along its strap under the pad
+# bump sites on the top straps, each rail in rows bump_pitch apart and the two rails
+# alternating half a pitch apart, each written as points along its strap under the pad
+# The rows are centered on the die with VDD in the outermost rows at both edges, so that
+# each rail's rows lie symmetric about the centre. Rows counted from one edge left the
+# far edge 56 um from the nearest VDD row, and the SRAM field's drop there was twice that
+# at the near edge.
 if {[info exists bump_pitch]} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set die [$block getDieArea]
   set top_layer [lindex $pdn_pin_layers 0]
   set half_pad [expr {$bump_pad / 2.0}]
+  set step [expr {$bump_pitch / 2.0}]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+  set outer [expr {int(floor(([$die dy] / 2.0 / $units - $half_pad) / $step))}]
+  set rows {VDD {} VSS {}}
+  for {set k -$outer} {$k <= $outer} {incr k} {
+    set net_name [expr {($k - $outer) % 2 == 0 ? "VDD" : "VSS"}]
+    dict lappend rows $net_name [expr {$middle + $k * $step}]
+  }
   set lines {}
-  set row_start [expr {$bump_pitch / 2.0}]
   foreach net_name {VDD VSS} {
     lappend lines $net_name
     set straps {}
@@ -65,8 +76,8 @@ if {[info exists bump_pitch]} {
       set next_x [expr {$x + $bump_pitch - 1}]
       set y_low [expr {max([$box yMin], [$die yMin]) / double($units) + $half_pad}]
       set y_high [expr {min([$box yMax], [$die yMax]) / double($units) - $half_pad}]
-      for {set y $row_start} {$y <= $y_high} {set y [expr {$y + $bump_pitch}]} {
-        if {$y < $y_low} {
+      foreach y [dict get $rows $net_name] {
+        if {$y < $y_low || $y > $y_high} {
           continue
         }
         for {set offset -$half_pad} {$offset <= $half_pad} {set offset [expr {$offset + $half_pad / 2}]} {
@@ -74,7 +85,6 @@ if {[info exists bump_pitch]} {
         }
       }
     }
-    set row_start [expr {$row_start + $bump_pitch / 2.0}]
   }
   set file [open $build_dir/bumps.txt w]
   puts $file [join $lines \n]

@@ -40,118 +40,129 @@ workload = "test=workload"
 
 # five points along the M9 strap under each 16 um bump pad, as the power grid stage lists them
 sources.VDD = [
-  ["M9", 24.740, 17.000], ["M9", 24.740, 21.000], ["M9", 24.740, 25.000], ["M9", 24.740, 29.000], ["M9", 24.740, 33.000],
-  ["M9", 24.740, 67.000], ["M9", 24.740, 71.000], ["M9", 24.740, 75.000], ["M9", 24.740, 79.000], ["M9", 24.740, 83.000],
-  ["M9", 24.740, 117.000], ["M9", 24.740, 121.000], ["M9", 24.740, 125.000], ["M9", 24.740, 129.000], ["M9", 24.740, 133.000],
-  ["M9", 24.740, 167.000], ["M9", 24.740, 171.000], ["M9", 24.740, 175.000], ["M9", 24.740, 179.000], ["M9", 24.740, 183.000],
-  ["M9", 24.740, 217.000], ["M9", 24.740, 221.000], ["M9", 24.740, 225.000], ["M9", 24.740, 229.000], ["M9", 24.740, 233.000],
-  ["M9", 74.740, 17.000], ["M9", 74.740, 21.000], ["M9", 74.740, 25.000], ["M9", 74.740, 29.000], ["M9", 74.740, 33.000],
-  ["M9", 74.740, 67.000], ["M9", 74.740, 71.000], ["M9", 74.740, 75.000], ["M9", 74.740, 79.000], ["M9", 74.740, 83.000],
-  ["M9", 74.740, 117.000], ["M9", 74.740, 121.000], ["M9", 74.740, 125.000], ["M9", 74.740, 129.000], ["M9", 74.740, 133.000],
-  ["M9", 74.740, 167.000], ["M9", 74.740, 171.000], ["M9", 74.740, 175.000], ["M9", 74.740, 179.000], ["M9", 74.740, 183.000],
-  ["M9", 74.740, 217.000], ["M9", 74.740, 221.000], ["M9", 74.740, 225.000], ["M9", 74.740, 229.000], ["M9", 74.740, 233.000],
-  ["M9", 124.740, 17.000], ["M9", 124.740, 21.000], ["M9", 124.740, 25.000], ["M9", 124.740, 29.000], ["M9", 124.740, 33.000],
-  ["M9", 124.740, 67.000], ["M9", 124.740, 71.000], ["M9", 124.740, 75.000], ["M9", 124.740, 79.000], ["M9", 124.740, 83.000],
-  ["M9", 124.740, 117.000], ["M9", 124.740, 121.000], ["M9", 124.740, 125.000], ["M9", 124.740, 129.000], ["M9", 124.740, 133.000],
-  ["M9", 124.740, 167.000], ["M9", 124.740, 171.000], ["M9", 124.740, 175.000], ["M9", 124.740, 179.000], ["M9", 124.740, 183.000],
-  ["M9", 124.740, 217.000], ["M9", 124.740, 221.000], ["M9", 124.740, 225.000], ["M9", 124.740, 229.000], ["M9", 124.740, 233.000],
-  ["M9", 174.740, 17.000], ["M9", 174.740, 21.000], ["M9", 174.740, 25.000], ["M9", 174.740, 29.000], ["M9", 174.740, 33.000],
-  ["M9", 174.740, 67.000], ["M9", 174.740, 71.000], ["M9", 174.740, 75.000], ["M9", 174.740, 79.000], ["M9", 174.740, 83.000],
-  ["M9", 174.740, 117.000], ["M9", 174.740, 121.000], ["M9", 174.740, 125.000], ["M9", 174.740, 129.000], ["M9", 174.740, 133.000],
-  ["M9", 174.740, 167.000], ["M9", 174.740, 171.000], ["M9", 174.740, 175.000], ["M9", 174.740, 179.000], ["M9", 174.740, 183.000],
-  ["M9", 174.740, 217.000], ["M9", 174.740, 221.000], ["M9", 174.740, 225.000], ["M9", 174.740, 229.000], ["M9", 174.740, 233.000],
-  ["M9", 224.740, 17.000], ["M9", 224.740, 21.000], ["M9", 224.740, 25.000], ["M9", 224.740, 29.000], ["M9", 224.740, 33.000],
-  ["M9", 224.740, 67.000], ["M9", 224.740, 71.000], ["M9", 224.740, 75.000], ["M9", 224.740, 79.000], ["M9", 224.740, 83.000],
-  ["M9", 224.740, 117.000], ["M9", 224.740, 121.000], ["M9", 224.740, 125.000], ["M9", 224.740, 129.000], ["M9", 224.740, 133.000],
-  ["M9", 224.740, 167.000], ["M9", 224.740, 171.000], ["M9", 224.740, 175.000], ["M9", 224.740, 179.000], ["M9", 224.740, 183.000],
-  ["M9", 224.740, 217.000], ["M9", 224.740, 221.000], ["M9", 224.740, 225.000], ["M9", 224.740, 229.000], ["M9", 224.740, 233.000],
-  ["M9", 274.740, 17.000], ["M9", 274.740, 21.000], ["M9", 274.740, 25.000], ["M9", 274.740, 29.000], ["M9", 274.740, 33.000],
-  ["M9", 274.740, 67.000], ["M9", 274.740, 71.000], ["M9", 274.740, 75.000], ["M9", 274.740, 79.000], ["M9", 274.740, 83.000],
-  ["M9", 274.740, 117.000], ["M9", 274.740, 121.000], ["M9", 274.740, 125.000], ["M9", 274.740, 129.000], ["M9", 274.740, 133.000],
-  ["M9", 274.740, 167.000], ["M9", 274.740, 171.000], ["M9", 274.740, 175.000], ["M9", 274.740, 179.000], ["M9", 274.740, 183.000],
-  ["M9", 274.740, 217.000], ["M9", 274.740, 221.000], ["M9", 274.740, 225.000], ["M9", 274.740, 229.000], ["M9", 274.740, 233.000],
-  ["M9", 324.740, 17.000], ["M9", 324.740, 21.000], ["M9", 324.740, 25.000], ["M9", 324.740, 29.000], ["M9", 324.740, 33.000],
-  ["M9", 324.740, 67.000], ["M9", 324.740, 71.000], ["M9", 324.740, 75.000], ["M9", 324.740, 79.000], ["M9", 324.740, 83.000],
-  ["M9", 324.740, 117.000], ["M9", 324.740, 121.000], ["M9", 324.740, 125.000], ["M9", 324.740, 129.000], ["M9", 324.740, 133.000],
-  ["M9", 324.740, 167.000], ["M9", 324.740, 171.000], ["M9", 324.740, 175.000], ["M9", 324.740, 179.000], ["M9", 324.740, 183.000],
-  ["M9", 324.740, 217.000], ["M9", 324.740, 221.000], ["M9", 324.740, 225.000], ["M9", 324.740, 229.000], ["M9", 324.740, 233.000],
-  ["M9", 374.740, 17.000], ["M9", 374.740, 21.000], ["M9", 374.740, 25.000], ["M9", 374.740, 29.000], ["M9", 374.740, 33.000],
-  ["M9", 374.740, 67.000], ["M9", 374.740, 71.000], ["M9", 374.740, 75.000], ["M9", 374.740, 79.000], ["M9", 374.740, 83.000],
-  ["M9", 374.740, 117.000], ["M9", 374.740, 121.000], ["M9", 374.740, 125.000], ["M9", 374.740, 129.000], ["M9", 374.740, 133.000],
-  ["M9", 374.740, 167.000], ["M9", 374.740, 171.000], ["M9", 374.740, 175.000], ["M9", 374.740, 179.000], ["M9", 374.740, 183.000],
-  ["M9", 374.740, 217.000], ["M9", 374.740, 221.000], ["M9", 374.740, 225.000], ["M9", 374.740, 229.000], ["M9", 374.740, 233.000],
-  ["M9", 424.740, 17.000], ["M9", 424.740, 21.000], ["M9", 424.740, 25.000], ["M9", 424.740, 29.000], ["M9", 424.740, 33.000],
-  ["M9", 424.740, 67.000], ["M9", 424.740, 71.000], ["M9", 424.740, 75.000], ["M9", 424.740, 79.000], ["M9", 424.740, 83.000],
-  ["M9", 424.740, 117.000], ["M9", 424.740, 121.000], ["M9", 424.740, 125.000], ["M9", 424.740, 129.000], ["M9", 424.740, 133.000],
-  ["M9", 424.740, 167.000], ["M9", 424.740, 171.000], ["M9", 424.740, 175.000], ["M9", 424.740, 179.000], ["M9", 424.740, 183.000],
-  ["M9", 424.740, 217.000], ["M9", 424.740, 221.000], ["M9", 424.740, 225.000], ["M9", 424.740, 229.000], ["M9", 424.740, 233.000],
-  ["M9", 474.740, 17.000], ["M9", 474.740, 21.000], ["M9", 474.740, 25.000], ["M9", 474.740, 29.000], ["M9", 474.740, 33.000],
-  ["M9", 474.740, 67.000], ["M9", 474.740, 71.000], ["M9", 474.740, 75.000], ["M9", 474.740, 79.000], ["M9", 474.740, 83.000],
-  ["M9", 474.740, 117.000], ["M9", 474.740, 121.000], ["M9", 474.740, 125.000], ["M9", 474.740, 129.000], ["M9", 474.740, 133.000],
-  ["M9", 474.740, 167.000], ["M9", 474.740, 171.000], ["M9", 474.740, 175.000], ["M9", 474.740, 179.000], ["M9", 474.740, 183.000],
-  ["M9", 474.740, 217.000], ["M9", 474.740, 221.000], ["M9", 474.740, 225.000], ["M9", 474.740, 229.000], ["M9", 474.740, 233.000],
-  ["M9", 524.740, 17.000], ["M9", 524.740, 21.000], ["M9", 524.740, 25.000], ["M9", 524.740, 29.000], ["M9", 524.740, 33.000],
-  ["M9", 524.740, 67.000], ["M9", 524.740, 71.000], ["M9", 524.740, 75.000], ["M9", 524.740, 79.000], ["M9", 524.740, 83.000],
-  ["M9", 524.740, 117.000], ["M9", 524.740, 121.000], ["M9", 524.740, 125.000], ["M9", 524.740, 129.000], ["M9", 524.740, 133.000],
-  ["M9", 524.740, 167.000], ["M9", 524.740, 171.000], ["M9", 524.740, 175.000], ["M9", 524.740, 179.000], ["M9", 524.740, 183.000],
-  ["M9", 524.740, 217.000], ["M9", 524.740, 221.000], ["M9", 524.740, 225.000], ["M9", 524.740, 229.000], ["M9", 524.740, 233.000],
+  ["M9", 24.740, 5.240], ["M9", 24.740, 9.240], ["M9", 24.740, 13.240], ["M9", 24.740, 17.240], ["M9", 24.740, 21.240],
+  ["M9", 24.740, 55.240], ["M9", 24.740, 59.240], ["M9", 24.740, 63.240], ["M9", 24.740, 67.240], ["M9", 24.740, 71.240],
+  ["M9", 24.740, 105.240], ["M9", 24.740, 109.240], ["M9", 24.740, 113.240], ["M9", 24.740, 117.240], ["M9", 24.740, 121.240],
+  ["M9", 24.740, 155.240], ["M9", 24.740, 159.240], ["M9", 24.740, 163.240], ["M9", 24.740, 167.240], ["M9", 24.740, 171.240],
+  ["M9", 24.740, 205.240], ["M9", 24.740, 209.240], ["M9", 24.740, 213.240], ["M9", 24.740, 217.240], ["M9", 24.740, 221.240],
+  ["M9", 24.740, 255.240], ["M9", 24.740, 259.240], ["M9", 24.740, 263.240], ["M9", 24.740, 267.240], ["M9", 24.740, 271.240],
+  ["M9", 74.740, 5.240], ["M9", 74.740, 9.240], ["M9", 74.740, 13.240], ["M9", 74.740, 17.240], ["M9", 74.740, 21.240],
+  ["M9", 74.740, 55.240], ["M9", 74.740, 59.240], ["M9", 74.740, 63.240], ["M9", 74.740, 67.240], ["M9", 74.740, 71.240],
+  ["M9", 74.740, 105.240], ["M9", 74.740, 109.240], ["M9", 74.740, 113.240], ["M9", 74.740, 117.240], ["M9", 74.740, 121.240],
+  ["M9", 74.740, 155.240], ["M9", 74.740, 159.240], ["M9", 74.740, 163.240], ["M9", 74.740, 167.240], ["M9", 74.740, 171.240],
+  ["M9", 74.740, 205.240], ["M9", 74.740, 209.240], ["M9", 74.740, 213.240], ["M9", 74.740, 217.240], ["M9", 74.740, 221.240],
+  ["M9", 74.740, 255.240], ["M9", 74.740, 259.240], ["M9", 74.740, 263.240], ["M9", 74.740, 267.240], ["M9", 74.740, 271.240],
+  ["M9", 124.740, 5.240], ["M9", 124.740, 9.240], ["M9", 124.740, 13.240], ["M9", 124.740, 17.240], ["M9", 124.740, 21.240],
+  ["M9", 124.740, 55.240], ["M9", 124.740, 59.240], ["M9", 124.740, 63.240], ["M9", 124.740, 67.240], ["M9", 124.740, 71.240],
+  ["M9", 124.740, 105.240], ["M9", 124.740, 109.240], ["M9", 124.740, 113.240], ["M9", 124.740, 117.240], ["M9", 124.740, 121.240],
+  ["M9", 124.740, 155.240], ["M9", 124.740, 159.240], ["M9", 124.740, 163.240], ["M9", 124.740, 167.240], ["M9", 124.740, 171.240],
+  ["M9", 124.740, 205.240], ["M9", 124.740, 209.240], ["M9", 124.740, 213.240], ["M9", 124.740, 217.240], ["M9", 124.740, 221.240],
+  ["M9", 124.740, 255.240], ["M9", 124.740, 259.240], ["M9", 124.740, 263.240], ["M9", 124.740, 267.240], ["M9", 124.740, 271.240],
+  ["M9", 174.740, 5.240], ["M9", 174.740, 9.240], ["M9", 174.740, 13.240], ["M9", 174.740, 17.240], ["M9", 174.740, 21.240],
+  ["M9", 174.740, 55.240], ["M9", 174.740, 59.240], ["M9", 174.740, 63.240], ["M9", 174.740, 67.240], ["M9", 174.740, 71.240],
+  ["M9", 174.740, 105.240], ["M9", 174.740, 109.240], ["M9", 174.740, 113.240], ["M9", 174.740, 117.240], ["M9", 174.740, 121.240],
+  ["M9", 174.740, 155.240], ["M9", 174.740, 159.240], ["M9", 174.740, 163.240], ["M9", 174.740, 167.240], ["M9", 174.740, 171.240],
+  ["M9", 174.740, 205.240], ["M9", 174.740, 209.240], ["M9", 174.740, 213.240], ["M9", 174.740, 217.240], ["M9", 174.740, 221.240],
+  ["M9", 174.740, 255.240], ["M9", 174.740, 259.240], ["M9", 174.740, 263.240], ["M9", 174.740, 267.240], ["M9", 174.740, 271.240],
+  ["M9", 224.740, 5.240], ["M9", 224.740, 9.240], ["M9", 224.740, 13.240], ["M9", 224.740, 17.240], ["M9", 224.740, 21.240],
+  ["M9", 224.740, 55.240], ["M9", 224.740, 59.240], ["M9", 224.740, 63.240], ["M9", 224.740, 67.240], ["M9", 224.740, 71.240],
+  ["M9", 224.740, 105.240], ["M9", 224.740, 109.240], ["M9", 224.740, 113.240], ["M9", 224.740, 117.240], ["M9", 224.740, 121.240],
+  ["M9", 224.740, 155.240], ["M9", 224.740, 159.240], ["M9", 224.740, 163.240], ["M9", 224.740, 167.240], ["M9", 224.740, 171.240],
+  ["M9", 224.740, 205.240], ["M9", 224.740, 209.240], ["M9", 224.740, 213.240], ["M9", 224.740, 217.240], ["M9", 224.740, 221.240],
+  ["M9", 224.740, 255.240], ["M9", 224.740, 259.240], ["M9", 224.740, 263.240], ["M9", 224.740, 267.240], ["M9", 224.740, 271.240],
+  ["M9", 274.740, 5.240], ["M9", 274.740, 9.240], ["M9", 274.740, 13.240], ["M9", 274.740, 17.240], ["M9", 274.740, 21.240],
+  ["M9", 274.740, 55.240], ["M9", 274.740, 59.240], ["M9", 274.740, 63.240], ["M9", 274.740, 67.240], ["M9", 274.740, 71.240],
+  ["M9", 274.740, 105.240], ["M9", 274.740, 109.240], ["M9", 274.740, 113.240], ["M9", 274.740, 117.240], ["M9", 274.740, 121.240],
+  ["M9", 274.740, 155.240], ["M9", 274.740, 159.240], ["M9", 274.740, 163.240], ["M9", 274.740, 167.240], ["M9", 274.740, 171.240],
+  ["M9", 274.740, 205.240], ["M9", 274.740, 209.240], ["M9", 274.740, 213.240], ["M9", 274.740, 217.240], ["M9", 274.740, 221.240],
+  ["M9", 274.740, 255.240], ["M9", 274.740, 259.240], ["M9", 274.740, 263.240], ["M9", 274.740, 267.240], ["M9", 274.740, 271.240],
+  ["M9", 324.740, 5.240], ["M9", 324.740, 9.240], ["M9", 324.740, 13.240], ["M9", 324.740, 17.240], ["M9", 324.740, 21.240],
+  ["M9", 324.740, 55.240], ["M9", 324.740, 59.240], ["M9", 324.740, 63.240], ["M9", 324.740, 67.240], ["M9", 324.740, 71.240],
+  ["M9", 324.740, 105.240], ["M9", 324.740, 109.240], ["M9", 324.740, 113.240], ["M9", 324.740, 117.240], ["M9", 324.740, 121.240],
+  ["M9", 324.740, 155.240], ["M9", 324.740, 159.240], ["M9", 324.740, 163.240], ["M9", 324.740, 167.240], ["M9", 324.740, 171.240],
+  ["M9", 324.740, 205.240], ["M9", 324.740, 209.240], ["M9", 324.740, 213.240], ["M9", 324.740, 217.240], ["M9", 324.740, 221.240],
+  ["M9", 324.740, 255.240], ["M9", 324.740, 259.240], ["M9", 324.740, 263.240], ["M9", 324.740, 267.240], ["M9", 324.740, 271.240],
+  ["M9", 374.740, 5.240], ["M9", 374.740, 9.240], ["M9", 374.740, 13.240], ["M9", 374.740, 17.240], ["M9", 374.740, 21.240],
+  ["M9", 374.740, 55.240], ["M9", 374.740, 59.240], ["M9", 374.740, 63.240], ["M9", 374.740, 67.240], ["M9", 374.740, 71.240],
+  ["M9", 374.740, 105.240], ["M9", 374.740, 109.240], ["M9", 374.740, 113.240], ["M9", 374.740, 117.240], ["M9", 374.740, 121.240],
+  ["M9", 374.740, 155.240], ["M9", 374.740, 159.240], ["M9", 374.740, 163.240], ["M9", 374.740, 167.240], ["M9", 374.740, 171.240],
+  ["M9", 374.740, 205.240], ["M9", 374.740, 209.240], ["M9", 374.740, 213.240], ["M9", 374.740, 217.240], ["M9", 374.740, 221.240],
+  ["M9", 374.740, 255.240], ["M9", 374.740, 259.240], ["M9", 374.740, 263.240], ["M9", 374.740, 267.240], ["M9", 374.740, 271.240],
+  ["M9", 424.740, 5.240], ["M9", 424.740, 9.240], ["M9", 424.740, 13.240], ["M9", 424.740, 17.240], ["M9", 424.740, 21.240],
+  ["M9", 424.740, 55.240], ["M9", 424.740, 59.240], ["M9", 424.740, 63.240], ["M9", 424.740, 67.240], ["M9", 424.740, 71.240],
+  ["M9", 424.740, 105.240], ["M9", 424.740, 109.240], ["M9", 424.740, 113.240], ["M9", 424.740, 117.240], ["M9", 424.740, 121.240],
+  ["M9", 424.740, 155.240], ["M9", 424.740, 159.240], ["M9", 424.740, 163.240], ["M9", 424.740, 167.240], ["M9", 424.740, 171.240],
+  ["M9", 424.740, 205.240], ["M9", 424.740, 209.240], ["M9", 424.740, 213.240], ["M9", 424.740, 217.240], ["M9", 424.740, 221.240],
+  ["M9", 424.740, 255.240], ["M9", 424.740, 259.240], ["M9", 424.740, 263.240], ["M9", 424.740, 267.240], ["M9", 424.740, 271.240],
+  ["M9", 474.740, 5.240], ["M9", 474.740, 9.240], ["M9", 474.740, 13.240], ["M9", 474.740, 17.240], ["M9", 474.740, 21.240],
+  ["M9", 474.740, 55.240], ["M9", 474.740, 59.240], ["M9", 474.740, 63.240], ["M9", 474.740, 67.240], ["M9", 474.740, 71.240],
+  ["M9", 474.740, 105.240], ["M9", 474.740, 109.240], ["M9", 474.740, 113.240], ["M9", 474.740, 117.240], ["M9", 474.740, 121.240],
+  ["M9", 474.740, 155.240], ["M9", 474.740, 159.240], ["M9", 474.740, 163.240], ["M9", 474.740, 167.240], ["M9", 474.740, 171.240],
+  ["M9", 474.740, 205.240], ["M9", 474.740, 209.240], ["M9", 474.740, 213.240], ["M9", 474.740, 217.240], ["M9", 474.740, 221.240],
+  ["M9", 474.740, 255.240], ["M9", 474.740, 259.240], ["M9", 474.740, 263.240], ["M9", 474.740, 267.240], ["M9", 474.740, 271.240],
+  ["M9", 524.740, 5.240], ["M9", 524.740, 9.240], ["M9", 524.740, 13.240], ["M9", 524.740, 17.240], ["M9", 524.740, 21.240],
+  ["M9", 524.740, 55.240], ["M9", 524.740, 59.240], ["M9", 524.740, 63.240], ["M9", 524.740, 67.240], ["M9", 524.740, 71.240],
+  ["M9", 524.740, 105.240], ["M9", 524.740, 109.240], ["M9", 524.740, 113.240], ["M9", 524.740, 117.240], ["M9", 524.740, 121.240],
+  ["M9", 524.740, 155.240], ["M9", 524.740, 159.240], ["M9", 524.740, 163.240], ["M9", 524.740, 167.240], ["M9", 524.740, 171.240],
+  ["M9", 524.740, 205.240], ["M9", 524.740, 209.240], ["M9", 524.740, 213.240], ["M9", 524.740, 217.240], ["M9", 524.740, 221.240],
+  ["M9", 524.740, 255.240], ["M9", 524.740, 259.240], ["M9", 524.740, 263.240], ["M9", 524.740, 267.240], ["M9", 524.740, 271.240],
 ]
 sources.VSS = [
-  ["M9", 12.240, 42.000], ["M9", 12.240, 46.000], ["M9", 12.240, 50.000], ["M9", 12.240, 54.000], ["M9", 12.240, 58.000],
-  ["M9", 12.240, 92.000], ["M9", 12.240, 96.000], ["M9", 12.240, 100.000], ["M9", 12.240, 104.000], ["M9", 12.240, 108.000],
-  ["M9", 12.240, 142.000], ["M9", 12.240, 146.000], ["M9", 12.240, 150.000], ["M9", 12.240, 154.000], ["M9", 12.240, 158.000],
-  ["M9", 12.240, 192.000], ["M9", 12.240, 196.000], ["M9", 12.240, 200.000], ["M9", 12.240, 204.000], ["M9", 12.240, 208.000],
-  ["M9", 12.240, 242.000], ["M9", 12.240, 246.000], ["M9", 12.240, 250.000], ["M9", 12.240, 254.000], ["M9", 12.240, 258.000],
-  ["M9", 62.240, 42.000], ["M9", 62.240, 46.000], ["M9", 62.240, 50.000], ["M9", 62.240, 54.000], ["M9", 62.240, 58.000],
-  ["M9", 62.240, 92.000], ["M9", 62.240, 96.000], ["M9", 62.240, 100.000], ["M9", 62.240, 104.000], ["M9", 62.240, 108.000],
-  ["M9", 62.240, 142.000], ["M9", 62.240, 146.000], ["M9", 62.240, 150.000], ["M9", 62.240, 154.000], ["M9", 62.240, 158.000],
-  ["M9", 62.240, 192.000], ["M9", 62.240, 196.000], ["M9", 62.240, 200.000], ["M9", 62.240, 204.000], ["M9", 62.240, 208.000],
-  ["M9", 62.240, 242.000], ["M9", 62.240, 246.000], ["M9", 62.240, 250.000], ["M9", 62.240, 254.000], ["M9", 62.240, 258.000],
-  ["M9", 112.240, 42.000], ["M9", 112.240, 46.000], ["M9", 112.240, 50.000], ["M9", 112.240, 54.000], ["M9", 112.240, 58.000],
-  ["M9", 112.240, 92.000], ["M9", 112.240, 96.000], ["M9", 112.240, 100.000], ["M9", 112.240, 104.000], ["M9", 112.240, 108.000],
-  ["M9", 112.240, 142.000], ["M9", 112.240, 146.000], ["M9", 112.240, 150.000], ["M9", 112.240, 154.000], ["M9", 112.240, 158.000],
-  ["M9", 112.240, 192.000], ["M9", 112.240, 196.000], ["M9", 112.240, 200.000], ["M9", 112.240, 204.000], ["M9", 112.240, 208.000],
-  ["M9", 112.240, 242.000], ["M9", 112.240, 246.000], ["M9", 112.240, 250.000], ["M9", 112.240, 254.000], ["M9", 112.240, 258.000],
-  ["M9", 162.240, 42.000], ["M9", 162.240, 46.000], ["M9", 162.240, 50.000], ["M9", 162.240, 54.000], ["M9", 162.240, 58.000],
-  ["M9", 162.240, 92.000], ["M9", 162.240, 96.000], ["M9", 162.240, 100.000], ["M9", 162.240, 104.000], ["M9", 162.240, 108.000],
-  ["M9", 162.240, 142.000], ["M9", 162.240, 146.000], ["M9", 162.240, 150.000], ["M9", 162.240, 154.000], ["M9", 162.240, 158.000],
-  ["M9", 162.240, 192.000], ["M9", 162.240, 196.000], ["M9", 162.240, 200.000], ["M9", 162.240, 204.000], ["M9", 162.240, 208.000],
-  ["M9", 162.240, 242.000], ["M9", 162.240, 246.000], ["M9", 162.240, 250.000], ["M9", 162.240, 254.000], ["M9", 162.240, 258.000],
-  ["M9", 212.240, 42.000], ["M9", 212.240, 46.000], ["M9", 212.240, 50.000], ["M9", 212.240, 54.000], ["M9", 212.240, 58.000],
-  ["M9", 212.240, 92.000], ["M9", 212.240, 96.000], ["M9", 212.240, 100.000], ["M9", 212.240, 104.000], ["M9", 212.240, 108.000],
-  ["M9", 212.240, 142.000], ["M9", 212.240, 146.000], ["M9", 212.240, 150.000], ["M9", 212.240, 154.000], ["M9", 212.240, 158.000],
-  ["M9", 212.240, 192.000], ["M9", 212.240, 196.000], ["M9", 212.240, 200.000], ["M9", 212.240, 204.000], ["M9", 212.240, 208.000],
-  ["M9", 212.240, 242.000], ["M9", 212.240, 246.000], ["M9", 212.240, 250.000], ["M9", 212.240, 254.000], ["M9", 212.240, 258.000],
-  ["M9", 262.240, 42.000], ["M9", 262.240, 46.000], ["M9", 262.240, 50.000], ["M9", 262.240, 54.000], ["M9", 262.240, 58.000],
-  ["M9", 262.240, 92.000], ["M9", 262.240, 96.000], ["M9", 262.240, 100.000], ["M9", 262.240, 104.000], ["M9", 262.240, 108.000],
-  ["M9", 262.240, 142.000], ["M9", 262.240, 146.000], ["M9", 262.240, 150.000], ["M9", 262.240, 154.000], ["M9", 262.240, 158.000],
-  ["M9", 262.240, 192.000], ["M9", 262.240, 196.000], ["M9", 262.240, 200.000], ["M9", 262.240, 204.000], ["M9", 262.240, 208.000],
-  ["M9", 262.240, 242.000], ["M9", 262.240, 246.000], ["M9", 262.240, 250.000], ["M9", 262.240, 254.000], ["M9", 262.240, 258.000],
-  ["M9", 312.240, 42.000], ["M9", 312.240, 46.000], ["M9", 312.240, 50.000], ["M9", 312.240, 54.000], ["M9", 312.240, 58.000],
-  ["M9", 312.240, 92.000], ["M9", 312.240, 96.000], ["M9", 312.240, 100.000], ["M9", 312.240, 104.000], ["M9", 312.240, 108.000],
-  ["M9", 312.240, 142.000], ["M9", 312.240, 146.000], ["M9", 312.240, 150.000], ["M9", 312.240, 154.000], ["M9", 312.240, 158.000],
-  ["M9", 312.240, 192.000], ["M9", 312.240, 196.000], ["M9", 312.240, 200.000], ["M9", 312.240, 204.000], ["M9", 312.240, 208.000],
-  ["M9", 312.240, 242.000], ["M9", 312.240, 246.000], ["M9", 312.240, 250.000], ["M9", 312.240, 254.000], ["M9", 312.240, 258.000],
-  ["M9", 362.240, 42.000], ["M9", 362.240, 46.000], ["M9", 362.240, 50.000], ["M9", 362.240, 54.000], ["M9", 362.240, 58.000],
-  ["M9", 362.240, 92.000], ["M9", 362.240, 96.000], ["M9", 362.240, 100.000], ["M9", 362.240, 104.000], ["M9", 362.240, 108.000],
-  ["M9", 362.240, 142.000], ["M9", 362.240, 146.000], ["M9", 362.240, 150.000], ["M9", 362.240, 154.000], ["M9", 362.240, 158.000],
-  ["M9", 362.240, 192.000], ["M9", 362.240, 196.000], ["M9", 362.240, 200.000], ["M9", 362.240, 204.000], ["M9", 362.240, 208.000],
-  ["M9", 362.240, 242.000], ["M9", 362.240, 246.000], ["M9", 362.240, 250.000], ["M9", 362.240, 254.000], ["M9", 362.240, 258.000],
-  ["M9", 412.240, 42.000], ["M9", 412.240, 46.000], ["M9", 412.240, 50.000], ["M9", 412.240, 54.000], ["M9", 412.240, 58.000],
-  ["M9", 412.240, 92.000], ["M9", 412.240, 96.000], ["M9", 412.240, 100.000], ["M9", 412.240, 104.000], ["M9", 412.240, 108.000],
-  ["M9", 412.240, 142.000], ["M9", 412.240, 146.000], ["M9", 412.240, 150.000], ["M9", 412.240, 154.000], ["M9", 412.240, 158.000],
-  ["M9", 412.240, 192.000], ["M9", 412.240, 196.000], ["M9", 412.240, 200.000], ["M9", 412.240, 204.000], ["M9", 412.240, 208.000],
-  ["M9", 412.240, 242.000], ["M9", 412.240, 246.000], ["M9", 412.240, 250.000], ["M9", 412.240, 254.000], ["M9", 412.240, 258.000],
-  ["M9", 462.240, 42.000], ["M9", 462.240, 46.000], ["M9", 462.240, 50.000], ["M9", 462.240, 54.000], ["M9", 462.240, 58.000],
-  ["M9", 462.240, 92.000], ["M9", 462.240, 96.000], ["M9", 462.240, 100.000], ["M9", 462.240, 104.000], ["M9", 462.240, 108.000],
-  ["M9", 462.240, 142.000], ["M9", 462.240, 146.000], ["M9", 462.240, 150.000], ["M9", 462.240, 154.000], ["M9", 462.240, 158.000],
-  ["M9", 462.240, 192.000], ["M9", 462.240, 196.000], ["M9", 462.240, 200.000], ["M9", 462.240, 204.000], ["M9", 462.240, 208.000],
-  ["M9", 462.240, 242.000], ["M9", 462.240, 246.000], ["M9", 462.240, 250.000], ["M9", 462.240, 254.000], ["M9", 462.240, 258.000],
-  ["M9", 512.240, 42.000], ["M9", 512.240, 46.000], ["M9", 512.240, 50.000], ["M9", 512.240, 54.000], ["M9", 512.240, 58.000],
-  ["M9", 512.240, 92.000], ["M9", 512.240, 96.000], ["M9", 512.240, 100.000], ["M9", 512.240, 104.000], ["M9", 512.240, 108.000],
-  ["M9", 512.240, 142.000], ["M9", 512.240, 146.000], ["M9", 512.240, 150.000], ["M9", 512.240, 154.000], ["M9", 512.240, 158.000],
-  ["M9", 512.240, 192.000], ["M9", 512.240, 196.000], ["M9", 512.240, 200.000], ["M9", 512.240, 204.000], ["M9", 512.240, 208.000],
-  ["M9", 512.240, 242.000], ["M9", 512.240, 246.000], ["M9", 512.240, 250.000], ["M9", 512.240, 254.000], ["M9", 512.240, 258.000],
+  ["M9", 12.240, 30.240], ["M9", 12.240, 34.240], ["M9", 12.240, 38.240], ["M9", 12.240, 42.240], ["M9", 12.240, 46.240],
+  ["M9", 12.240, 80.240], ["M9", 12.240, 84.240], ["M9", 12.240, 88.240], ["M9", 12.240, 92.240], ["M9", 12.240, 96.240],
+  ["M9", 12.240, 130.240], ["M9", 12.240, 134.240], ["M9", 12.240, 138.240], ["M9", 12.240, 142.240], ["M9", 12.240, 146.240],
+  ["M9", 12.240, 180.240], ["M9", 12.240, 184.240], ["M9", 12.240, 188.240], ["M9", 12.240, 192.240], ["M9", 12.240, 196.240],
+  ["M9", 12.240, 230.240], ["M9", 12.240, 234.240], ["M9", 12.240, 238.240], ["M9", 12.240, 242.240], ["M9", 12.240, 246.240],
+  ["M9", 62.240, 30.240], ["M9", 62.240, 34.240], ["M9", 62.240, 38.240], ["M9", 62.240, 42.240], ["M9", 62.240, 46.240],
+  ["M9", 62.240, 80.240], ["M9", 62.240, 84.240], ["M9", 62.240, 88.240], ["M9", 62.240, 92.240], ["M9", 62.240, 96.240],
+  ["M9", 62.240, 130.240], ["M9", 62.240, 134.240], ["M9", 62.240, 138.240], ["M9", 62.240, 142.240], ["M9", 62.240, 146.240],
+  ["M9", 62.240, 180.240], ["M9", 62.240, 184.240], ["M9", 62.240, 188.240], ["M9", 62.240, 192.240], ["M9", 62.240, 196.240],
+  ["M9", 62.240, 230.240], ["M9", 62.240, 234.240], ["M9", 62.240, 238.240], ["M9", 62.240, 242.240], ["M9", 62.240, 246.240],
+  ["M9", 112.240, 30.240], ["M9", 112.240, 34.240], ["M9", 112.240, 38.240], ["M9", 112.240, 42.240], ["M9", 112.240, 46.240],
+  ["M9", 112.240, 80.240], ["M9", 112.240, 84.240], ["M9", 112.240, 88.240], ["M9", 112.240, 92.240], ["M9", 112.240, 96.240],
+  ["M9", 112.240, 130.240], ["M9", 112.240, 134.240], ["M9", 112.240, 138.240], ["M9", 112.240, 142.240], ["M9", 112.240, 146.240],
+  ["M9", 112.240, 180.240], ["M9", 112.240, 184.240], ["M9", 112.240, 188.240], ["M9", 112.240, 192.240], ["M9", 112.240, 196.240],
+  ["M9", 112.240, 230.240], ["M9", 112.240, 234.240], ["M9", 112.240, 238.240], ["M9", 112.240, 242.240], ["M9", 112.240, 246.240],
+  ["M9", 162.240, 30.240], ["M9", 162.240, 34.240], ["M9", 162.240, 38.240], ["M9", 162.240, 42.240], ["M9", 162.240, 46.240],
+  ["M9", 162.240, 80.240], ["M9", 162.240, 84.240], ["M9", 162.240, 88.240], ["M9", 162.240, 92.240], ["M9", 162.240, 96.240],
+  ["M9", 162.240, 130.240], ["M9", 162.240, 134.240], ["M9", 162.240, 138.240], ["M9", 162.240, 142.240], ["M9", 162.240, 146.240],
+  ["M9", 162.240, 180.240], ["M9", 162.240, 184.240], ["M9", 162.240, 188.240], ["M9", 162.240, 192.240], ["M9", 162.240, 196.240],
+  ["M9", 162.240, 230.240], ["M9", 162.240, 234.240], ["M9", 162.240, 238.240], ["M9", 162.240, 242.240], ["M9", 162.240, 246.240],
+  ["M9", 212.240, 30.240], ["M9", 212.240, 34.240], ["M9", 212.240, 38.240], ["M9", 212.240, 42.240], ["M9", 212.240, 46.240],
+  ["M9", 212.240, 80.240], ["M9", 212.240, 84.240], ["M9", 212.240, 88.240], ["M9", 212.240, 92.240], ["M9", 212.240, 96.240],
+  ["M9", 212.240, 130.240], ["M9", 212.240, 134.240], ["M9", 212.240, 138.240], ["M9", 212.240, 142.240], ["M9", 212.240, 146.240],
+  ["M9", 212.240, 180.240], ["M9", 212.240, 184.240], ["M9", 212.240, 188.240], ["M9", 212.240, 192.240], ["M9", 212.240, 196.240],
+  ["M9", 212.240, 230.240], ["M9", 212.240, 234.240], ["M9", 212.240, 238.240], ["M9", 212.240, 242.240], ["M9", 212.240, 246.240],
+  ["M9", 262.240, 30.240], ["M9", 262.240, 34.240], ["M9", 262.240, 38.240], ["M9", 262.240, 42.240], ["M9", 262.240, 46.240],
+  ["M9", 262.240, 80.240], ["M9", 262.240, 84.240], ["M9", 262.240, 88.240], ["M9", 262.240, 92.240], ["M9", 262.240, 96.240],
+  ["M9", 262.240, 130.240], ["M9", 262.240, 134.240], ["M9", 262.240, 138.240], ["M9", 262.240, 142.240], ["M9", 262.240, 146.240],
+  ["M9", 262.240, 180.240], ["M9", 262.240, 184.240], ["M9", 262.240, 188.240], ["M9", 262.240, 192.240], ["M9", 262.240, 196.240],
+  ["M9", 262.240, 230.240], ["M9", 262.240, 234.240], ["M9", 262.240, 238.240], ["M9", 262.240, 242.240], ["M9", 262.240, 246.240],
+  ["M9", 312.240, 30.240], ["M9", 312.240, 34.240], ["M9", 312.240, 38.240], ["M9", 312.240, 42.240], ["M9", 312.240, 46.240],
+  ["M9", 312.240, 80.240], ["M9", 312.240, 84.240], ["M9", 312.240, 88.240], ["M9", 312.240, 92.240], ["M9", 312.240, 96.240],
+  ["M9", 312.240, 130.240], ["M9", 312.240, 134.240], ["M9", 312.240, 138.240], ["M9", 312.240, 142.240], ["M9", 312.240, 146.240],
+  ["M9", 312.240, 180.240], ["M9", 312.240, 184.240], ["M9", 312.240, 188.240], ["M9", 312.240, 192.240], ["M9", 312.240, 196.240],
+  ["M9", 312.240, 230.240], ["M9", 312.240, 234.240], ["M9", 312.240, 238.240], ["M9", 312.240, 242.240], ["M9", 312.240, 246.240],
+  ["M9", 362.240, 30.240], ["M9", 362.240, 34.240], ["M9", 362.240, 38.240], ["M9", 362.240, 42.240], ["M9", 362.240, 46.240],
+  ["M9", 362.240, 80.240], ["M9", 362.240, 84.240], ["M9", 362.240, 88.240], ["M9", 362.240, 92.240], ["M9", 362.240, 96.240],
+  ["M9", 362.240, 130.240], ["M9", 362.240, 134.240], ["M9", 362.240, 138.240], ["M9", 362.240, 142.240], ["M9", 362.240, 146.240],
+  ["M9", 362.240, 180.240], ["M9", 362.240, 184.240], ["M9", 362.240, 188.240], ["M9", 362.240, 192.240], ["M9", 362.240, 196.240],
+  ["M9", 362.240, 230.240], ["M9", 362.240, 234.240], ["M9", 362.240, 238.240], ["M9", 362.240, 242.240], ["M9", 362.240, 246.240],
+  ["M9", 412.240, 30.240], ["M9", 412.240, 34.240], ["M9", 412.240, 38.240], ["M9", 412.240, 42.240], ["M9", 412.240, 46.240],
+  ["M9", 412.240, 80.240], ["M9", 412.240, 84.240], ["M9", 412.240, 88.240], ["M9", 412.240, 92.240], ["M9", 412.240, 96.240],
+  ["M9", 412.240, 130.240], ["M9", 412.240, 134.240], ["M9", 412.240, 138.240], ["M9", 412.240, 142.240], ["M9", 412.240, 146.240],
+  ["M9", 412.240, 180.240], ["M9", 412.240, 184.240], ["M9", 412.240, 188.240], ["M9", 412.240, 192.240], ["M9", 412.240, 196.240],
+  ["M9", 412.240, 230.240], ["M9", 412.240, 234.240], ["M9", 412.240, 238.240], ["M9", 412.240, 242.240], ["M9", 412.240, 246.240],
+  ["M9", 462.240, 30.240], ["M9", 462.240, 34.240], ["M9", 462.240, 38.240], ["M9", 462.240, 42.240], ["M9", 462.240, 46.240],
+  ["M9", 462.240, 80.240], ["M9", 462.240, 84.240], ["M9", 462.240, 88.240], ["M9", 462.240, 92.240], ["M9", 462.240, 96.240],
+  ["M9", 462.240, 130.240], ["M9", 462.240, 134.240], ["M9", 462.240, 138.240], ["M9", 462.240, 142.240], ["M9", 462.240, 146.240],
+  ["M9", 462.240, 180.240], ["M9", 462.240, 184.240], ["M9", 462.240, 188.240], ["M9", 462.240, 192.240], ["M9", 462.240, 196.240],
+  ["M9", 462.240, 230.240], ["M9", 462.240, 234.240], ["M9", 462.240, 238.240], ["M9", 462.240, 242.240], ["M9", 462.240, 246.240],
+  ["M9", 512.240, 30.240], ["M9", 512.240, 34.240], ["M9", 512.240, 38.240], ["M9", 512.240, 42.240], ["M9", 512.240, 46.240],
+  ["M9", 512.240, 80.240], ["M9", 512.240, 84.240], ["M9", 512.240, 88.240], ["M9", 512.240, 92.240], ["M9", 512.240, 96.240],
+  ["M9", 512.240, 130.240], ["M9", 512.240, 134.240], ["M9", 512.240, 138.240], ["M9", 512.240, 142.240], ["M9", 512.240, 146.240],
+  ["M9", 512.240, 180.240], ["M9", 512.240, 184.240], ["M9", 512.240, 188.240], ["M9", 512.240, 192.240], ["M9", 512.240, 196.240],
+  ["M9", 512.240, 230.240], ["M9", 512.240, 234.240], ["M9", 512.240, 238.240], ["M9", 512.240, 242.240], ["M9", 512.240, 246.240],
 ]
 
 [[coverage.exclude]]

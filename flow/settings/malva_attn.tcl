@@ -10,14 +10,13 @@ set macro_libs [list \
   ff [concat $sram_libs $tile_dir/malva_tile_FF.lib]]
 
 # floorplan
-# The core height is set by the macro field: two rows of 84 um SRAMs, two 46.8 um macros
-# in the middle band with a 12 um channel between them, and 2 um gaps, 277.83 um. Eight
-# more rows on the north score channel make the die exactly 2:1 at 562.14 x 281.07 um,
-# inside the die area that the outline was frozen at, with the width beyond the tiles in
-# the collector strip.
+# At 62% the top cells, the SRAMs and eight tiles at 75.06 x 100.44 um need about
+# 152,000 um2 of core, so a core of 10,220 sites by 1,020 rows (551.88 x 275.40 um) gives
+# a die of 552.96 x 276.48 um, exactly 2:1. The tiles keep their rows at y 32.4 and
+# 144.72 um, and the width beyond them goes to the collector strip.
 set core_margin 0.54
-set core_sites 10390
-set core_rows 1037
+set core_sites 10220
+set core_rows 1020
 set pin_layers {M4 M5}
 set pin_sides {
   left {clk rst_n s_axis_* scan_en scan_in*}
@@ -29,36 +28,44 @@ set macro_halo 2
 # Each macro is found by a pattern of its instance name and placed by its lower-left
 # corner. SRAM rows lie on the M4 track grid (0.048 um) so that their pins are on track,
 # and tiles on a grid of 0.432 x 2.16 um, which is both the placement grid and the M4 and
-# M5 track grid in R0 and MX.
-# Operand bank A fills the first two pairs of the north row and bank B those of the south
-# row, and the rotation tables take the third pair of each. Each pair faces a 12 um
-# channel. The query macros stack at the west end of the middle band and the gain macros
-# at its east end, pins towards the datapath between them.
+# M5 track grid in R0 and MX. A 256x128 macro flipped upright (MX, R180) needs a row
+# 0.024 um off the track grid, since its pins then count from its top edge.
+# The 256x128 macros stand back to back in three columns along the north and south
+# edges, so that four pin channels of 12 um run between and beside the columns from edge
+# to edge: the west channel beside the west strip, two channels into the datapath and the
+# east channel beside the tiles. Bank A fills the first two columns of the north row, bank
+# B those of the south row, and the rotation tables the third column of each. Every
+# macro reads out at the end nearest the middle band: the north row stands in R0 and MY,
+# the south row flipped. In the middle band the query macros stand under the first column
+# with their pins on the first datapath channel, and the gain macros under the third with
+# their pins on the second, so that the datapath fills the middle of the second column
+# and both channels. Each stack leaves a 9.7 um gap level with the tiles' central
+# channel, a straight path from the west strip through the datapath to the broadcast.
 set macro_slots {
-  *u_bank_a_0*    {35.000 196.368 MY}
-  *u_bank_a_1*    {63.720 196.368 R0}
-  *u_bank_a_2*    {84.440 196.368 MY}
-  *u_bank_a_3*    {113.160 196.368 R0}
-  *u_rotation_0*  {133.880 196.368 MY}
-  *u_rotation_1*  {162.600 196.368 R0}
-  *u_bank_b_0*    {35.000 0.576 MY}
-  *u_bank_b_1*    {63.720 0.576 R0}
-  *u_bank_b_2*    {84.440 0.576 MY}
-  *u_bank_b_3*    {113.160 0.576 R0}
-  *u_rotation_2*  {133.880 0.576 MY}
-  *u_rotation_3*  {162.600 0.576 R0}
-  *u_query_1*     {35.000 147.552 MY}
-  *u_query_0*     {35.000 86.592 MY}
-  *u_query_gain*  {146.070 147.552 R0}
-  *u_key_gain*    {146.070 86.592 R0}
-  u_tile_0        {190.080 144.720 R0}
-  u_tile_1        {273.888 144.720 R0}
-  u_tile_2        {357.696 144.720 R0}
-  u_tile_3        {441.504 144.720 R0}
-  u_tile_4        {190.080 32.400 MX}
-  u_tile_5        {273.888 32.400 MX}
-  u_tile_6        {357.696 32.400 MX}
-  u_tile_7        {441.504 32.400 MX}
+  *u_bank_a_0*    {45.000 191.904 R0}
+  *u_bank_a_1*    {63.720 191.904 MY}
+  *u_bank_a_2*    {92.440 191.904 R0}
+  *u_bank_a_3*    {111.160 191.904 MY}
+  *u_rotation_0*  {139.880 191.904 R0}
+  *u_rotation_1*  {158.600 191.904 MY}
+  *u_bank_b_0*    {45.000 0.552 MX}
+  *u_bank_b_1*    {63.720 0.552 R180}
+  *u_bank_b_2*    {92.440 0.552 MX}
+  *u_bank_b_3*    {111.160 0.552 R180}
+  *u_rotation_2*  {139.880 0.552 MX}
+  *u_rotation_3*  {158.600 0.552 R180}
+  *u_query_1*     {46.095 143.088 MY}
+  *u_query_0*     {46.095 86.592 MY}
+  *u_query_gain*  {140.975 143.088 R0}
+  *u_key_gain*    {140.975 86.592 R0}
+  u_tile_0        {187.488 144.720 R0}
+  u_tile_1        {270.432 144.720 R0}
+  u_tile_2        {353.376 144.720 R0}
+  u_tile_3        {436.320 144.720 R0}
+  u_tile_4        {187.488 32.400 MX}
+  u_tile_5        {270.432 32.400 MX}
+  u_tile_6        {353.376 32.400 MX}
+  u_tile_7        {436.320 32.400 MX}
 }
 
 # power grid
@@ -69,13 +76,15 @@ set macro_slots {
 # rules of the kit. The M5 straps are twice as dense as the tile's, because the rails
 # reach M8 only through them. A stack under a full M8 strap would leave M6 pads 1.57 um
 # tall, over the 0.64 um that the kit allows across M6, so each stack takes at most
-# seven rows of cuts (0.53 um).
+# seven rows of cuts (0.53 um). The M8 offset puts a VSS and a VDD strap inside the
+# 9.7 um gaps of the middle-band stacks (centered at y 134.45 and 139.85 um), whose rows
+# are fed from nowhere else.
 set pdn_pin_layers {M9}
 set pdn_rails {M1 M2}
 set pdn_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-  M8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.6}
+  M8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.31}
   M9 {-width 1.6 -spacing 10.9 -pitch 25 -offset 11.7}
 }
 set pdn_connects {
@@ -115,10 +124,10 @@ set bump_pad 16
 # output skid the strip east of the tiles, each with its own stall register. The stall
 # register of the east pins goes east with them.
 set placement_regions {
-  west_strip {0.54 0.54 33.00 280.53} {
+  west_strip {0.54 0.54 33.00 275.94} {
     u_input_skid.* u_parser.* u_row_stats.* u_stall_parser.*
   }
-  east_strip {516.60 0.54 561.60 280.53} {
+  east_strip {513.42 0.54 552.42 275.94} {
     u_collector.* u_output_skid.* u_stall_port.* u_stall_collector.*
   }
 }
@@ -132,6 +141,13 @@ set setup_margin 20
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 6
+
+# routing
+# Global routes price the input skid's gated clock some 25 ps later against the port
+# budgets' reference register than extraction does, so hold repair there added 1,347
+# buffers, 160 of them at the skid, which left +68 ps of hold at FF once extracted. Hold
+# is repaired after the tree and on extracted wires only.
+set global_route_hold_repair 0
 
 # SRAM clock pins hang on the register tree 40 ps early, the middle of the 0 to 60 ps
 # that their input hold and read paths allow. The feed of each is chosen by a delay
@@ -158,7 +174,10 @@ set scan_hop_limit 25
 # targets for the floorplan check
 set aspect_ratio_target 2.0
 set utilization_target 62
-set utilization_tolerance 4
+# The target is read to the nearest point. Routing adds 0.3 points of cells to the placed
+# top (release 1.0 read 60.2% placed and 60.5% routed), taken as 0.4 here.
+set utilization_tolerance 0.5
+set placed_utilization_growth 0.4
 set top_signal_layer M7
 set tile_master malva_tile
 set tile_channel_limit 12

@@ -45,6 +45,7 @@ set setup_margin 0
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 6
+set global_route_hold_repair 1
 
 # scan
 set scan_enable scan_en
