@@ -211,3 +211,56 @@ passing whole runs (tile-4 and attn-5), and from the first run in a clean checko
      - The function checks of both levels run beside the flow at pinned job counts, and
        each level's early sign-off, gate and equivalence follow its own flow.
      - CI of commits 950bb2d (1,979 s, machine shared) and c40709c (727 s)
+
+Field review
+------------
+
+The macro field and outline that release 1.1 needs for 62% at 2:1 were reviewed before
+any layout was built, by a reviewer who had only the requirements and the plan. The
+reviewer worked the read path from the farthest bank into the capture registers at SS
+(about 250 ps to spare), the pins that face each channel (534 in the outer channels and
+2,110 in each datapath channel, about a third of the field's M5 and M7 tracks), the
+score channels (256 bits each in 30.8 and 31.9 um), the area and outline (62.1%, exactly
+2:1, 152,882 um²) and the supply of the gaps between macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The plan gave the macro rows as y 0.55, 86.59, 143.09 and 191.90 um. Placed there,
+       every pin of the 64x256 macros (0.048 um apart) lies 0.002 um off its M4 track, so
+       each access is off track or 0.022 um from the next pin, and the 256x128 pins are
+       off track too.
+     - high
+     - The plan gives the exact rows, 0.552 um for the flipped south row and multiples of
+       0.048 um for the others (86.592, 143.088 and 191.904 um), and the layout's slots
+       use them.
+     - attn-8 (floorplan and ``routing``)
+   * - 24
+     - The plan put input pins on the west edge and output pins on the east edge, which
+       sends ``m_axis_tready`` 520 um west of the output skid it pops, and that path
+       misses its 370 ps budget.
+     - medium
+     - The plan names the pins of each stream, with its ready, on that stream's edge, as
+       the layout has them.
+     - attn-8 (floorplan check, pin sides)
+   * - 25
+     - With the new M8 offset the rows along the core's lower edge reach one rail through
+       M5 from one side only, up to 9.7 um, about three times the drop of a row between
+       two straps.
+     - low
+     - Judged by the sign-off's drop map of the routed layout, which names the rows at
+       both edges.
+     - attn-8 (``ir``)
+   * - 26
+     - The plan wrote the tile origin and pitch as 187.49 and 82.94 um, off the 0.432 um
+       placement grid, and named the wrong end of a bank's read span as the farthest pin.
+     - low
+     - The plan gives 187.488 and 82.944 um and the last read bit as the farthest pin.
+     - plan

@@ -306,17 +306,20 @@ Floorplan
 ---------
 
 Utilization counts placed cells and macros over the core, each tile as a macro at the
-top. Both outlines are derived from the routed areas. The RTL is frozen at commit
-886c099. For it the utilization targets give a tile die of 75.92 by 100.44 um and a top die of
-562.14 by 281.07 um (2:1), and both are built.
+top, and the specification's targets are read to the nearest point: 67.5% to 68.5% in
+the tile and 61.5% to 62.5% at the top, on the routed layout. Both outlines are derived
+from the routed areas of release 1.0. The RTL is frozen at commit 886c099.
 
 Tile
 ~~~~
 
-The routed tile holds 5,006 um² of cells and taps. At 68% that needs 7,362 um² of core,
-and with the height held near 100 um for the tile array the core is 1,386 sites by 368
-rows (74.84 by 99.36 um) and the die 75.92 by 100.44 um. Sign-off measured 67.8% on it
-(tile-4); after the closure removed 48 um² of cells it measures 67.1% (tile-5).
+The routed tile of release 1.0 holds 4,991 um² of cells and taps (run tile-5). At 68%
+that needs 7,340 um² of core. The height stays at 368 rows (99.36 um) so that the array's
+rows and central channel keep their places at the top, and the width moves in steps of
+16 sites (0.864 um), two steps of the top's placement grid, which keeps the tile on the
+M4 and M5 track grid in R0 and MX. 1,370 sites (73.98 um) give a core of 7,351 um² and a
+die of 75.06 by 100.44 um (7,539 um²). The routed tile measures 68.0% (run tile-7), where
+the 1,386 sites of release 1.0 gave 67.1%.
 The broadcast group, ``stall``, ``rst_n``, ``clk`` and ``tile_id`` are on the bottom
 edge (the inner edge of a north-row tile), the score pins on the top edge, ``scan_in`` on
 the west and ``scan_out`` on the east edge. Signals use M1 to M6. Supply straps are on
@@ -330,57 +333,134 @@ Top
 
    * - item
      - area (um²)
-   * - standard cells after scan and about 5% of repair buffers
-     - 9,870
-   * - 8 tiles at 75.92 x 100.44 um
-     - 61,006
+   * - standard cells and taps, routed (run attn-7)
+     - 10,974
+   * - 8 tiles at 75.06 x 100.44 um
+     - 60,312
    * - 12 fakeram_256x128 at 16.72 x 84 um
      - 16,854
    * - 4 fakeram7_64x256 at 33.25 x 46.8 um
      - 6,224
    * - total
-     - 93,954
+     - 94,364
    * - core at 62%
-     - 151,539
+     - 152,200
 
-The height is set by the macro field: two rows of 84 um SRAMs along the north and south
-edges and, between them, two 46.8 um macros stacked with a 12 um channel and 2 um gaps,
-277.83 um (1,029 rows). The outline is 2:1 with its long axis west to east, and its area
-was frozen with the RTL at 157,650 to 158,450 um². Eight more rows (2.16 um, one step of
-the tiles' placement grid) on the north score channel and a core of 10,390 sites give a
-core of 561.06 by 279.99 um and a die of 562.14 by 281.07 um, exactly 2:1 and
-158,001 um². The width beyond the tiles goes to the collector strip. Earlier outlines were
-556.74 um wide (63.1% in run attn-4) and 567.0 um wide (2.037:1, run attn-5); the
-floorplan check now holds the aspect ratio to 2.00 and fails on the latter. The north
-SRAM row moved up with the eight rows, and so did the upper query and gain macros (to
-y 147.55 um), so that the gaps above and below the middle band stay 2 um and the channel
-between its two macros is 14.16 um. Left 4.18 um below the north row, the upper query
-macro had a strip of rows beneath the first north pin channel, fed only through that
-channel's rails, and the static drop there reached 2.02% of VDD (``runs/closure.rst``).
+A 2:1 die whose core is 1.08 um smaller each way needs a core of about 275.6 by 552.2 um
+for that area. The core is built at 1,020 rows by 10,220 sites (275.40 by 551.88 um,
+151,988 um², 62.1%), and the die at 552.96 by 276.48 um (152,882 um²), exactly 2:1.
+Release 1.0 stacked the middle band's two macros with a 12 um channel between two rows of
+84 um macros, which needs 277.6 um of core and left four of the six pin channels closed
+by a middle-band macro 2 um from their mouths.
 
 From west to east the die holds:
 
 * the parser and row statistics strip, x 0.5 to 33 um, which also holds the input skid;
-* the macro field, x 35 to 180 um, with the north row at y 196.37 um. Bank A takes the first two mirrored pairs of the north
-  row, bank B those of the south row, and the rotation tables the third pair of each. The
-  two macros of a pair face a 12 um pin channel. The query macros stack at the west end
-  of the middle band and the gain macros at its east end, pins towards the scale-and-rotate
-  datapath between them;
-* the tile array, four columns from x 190.08 um at an 83.81 um pitch, so column channels
-  are 7.88 um. The south row is placed MX at y 32.4 um and the north row R0 at y 144.72
-  um, which leaves an 11.88 um central channel between their inner edges for the
-  broadcast (east) and the stall (west), and score channels of 31.9 and 35.4 um along the
-  south and north edges;
-* the collector strip, x 516.6 to 561.6 um, with the output skid and the east pins.
+* the macro field, x 33 to 187.5 um, below;
+* the tile array, four columns from x 187.488 um at an 82.944 um pitch, so column
+  channels are 7.884 um. The south row is placed MX at y 32.4 um and the north row R0 at y 144.72 um,
+  which leaves an 11.88 um central channel between their inner edges for the broadcast
+  (east) and the stall (west), and score channels of 31.9 um (south) and 30.8 um (north)
+  that run east to the collector;
+* the collector strip, x 513.4 to 552.4 um, with the output skid and the east pins. Its
+  cells took 588 um² in release 1.0, so it is the strip that gives up width.
 
-Input pins are on the west edge and output pins on the east edge, and there are none on
-the north or south edges. Signals use M1 to M7.
+The input stream (``s_axis_*``, ``s_axis_tready`` included), ``clk``, ``rst_n``,
+``scan_en`` and ``scan_in`` are on the west edge, and the output stream (``m_axis_*``,
+``m_axis_tready`` included) and ``scan_out`` on the east edge, so each ready pin sits
+beside the registers of its own stream. There are no pins on the north or south edges.
+Signals use M1 to M7.
+
+Macro field
+~~~~~~~~~~~
+
+The field follows the data flow. Every operand and query read goes through a two-way
+select into a capture register at the head of the scale stage, gains and rotations are
+read into output registers beside their macros, and the datapath ends at the broadcast
+launch registers at the west end of the tiles' central channel. The twelve 256x128 macros
+therefore stand back to back in three columns along the north and south edges, and the
+four pin channels between and beside the columns run from edge to edge, so none is
+closed. The query macros sit under the first column with their pins on channel 1, and the
+gain macros under the third column with their pins on channel 2. The datapath fills the
+middle band of the second column and both channels (about 6,400 um²). The rotation
+tables take the third column, beside the gain macros and the rotate stage.
+
+.. list-table:: Columns and channels (x in um)
+   :header-rows: 1
+
+   * - part
+     - x
+     - north row
+     - middle band
+     - south row
+   * - west channel
+     - 33.00 to 45.00
+     - pins of bank A 0
+     - west strip's outputs
+     - pins of bank B 0
+   * - column 1
+     - 45.00 to 80.44
+     - bank A 0 (R0), 1 (MY)
+     - query 0 and 1 (MY)
+     - bank B 0 (MX), 1 (R180)
+   * - channel 1
+     - 80.44 to 92.44
+     - pins of bank A 1, 2
+     - query pins, capture registers
+     - pins of bank B 1, 2
+   * - column 2
+     - 92.44 to 127.88
+     - bank A 2 (R0), 3 (MY)
+     - scale and gain stages
+     - bank B 2 (MX), 3 (R180)
+   * - channel 2
+     - 127.88 to 139.88
+     - pins of bank A 3, rotation 0
+     - gain pins, rotate stage
+     - pins of bank B 3, rotation 2
+   * - column 3
+     - 139.88 to 175.32
+     - rotation 0 (R0), 1 (MY)
+     - query and key gain (R0)
+     - rotation 2 (MX), 3 (R180)
+   * - east channel
+     - 175.32 to 187.49
+     - pins of rotation 1
+     - broadcast launch
+     - pins of rotation 3
+
+The two macros of a column stand 2 um apart, back to back. A 256x128 macro reads out
+over the lower 37 um of its pin edge, so the north row stands in R0 and MY and the south
+row flipped (MX and R180), which brings every read port to the end nearest the middle
+band. M4 tracks lie at y = 0.012 + 0.048k um, so an upright macro stands at a multiple
+of 0.048 um and a flipped one 0.024 um off it, since its pins count from its top edge.
+The south row stands at y 0.552 um and the north row at 191.904 um, which ends 0.036 um
+under the core's top edge.
+
+The middle band is 107.352 um tall. Each stack of two 46.8 um macros (lower macros at
+y 86.592 um, upper at 143.088 um) leaves 2.04 and 2.016 um to the rows below and above,
+and a gap of 9.696 um between its macros (y 133.392 to 143.088 um),
+level with the tiles' central channel (y 132.84 to 144.72 um). These gaps make a straight
+path at mid height from the west strip through the datapath to the broadcast launch
+registers, and their rows hold repeaters. The field is 154.5 um wide and 275.35 um tall
+from the south row's lower edge to the north row's upper edge.
+
+The farthest read ports are the last read bits (``rd_out[127]``) of the four corner banks,
+such as bank B 0's at y 47.9 um in the west channel, about 132 um from a capture register
+in channel 1 at mid height. Their read data has 740 ps less the macro's 218 ps (240 ps with the 10% derate on a typical-only
+view), 25 ps of uncertainty and the flop's setup for that wire, over the query stack into channel 1, and the six-way
+select in front of the capture register, about 250 ps to spare by estimate. Release 1.0, whose south row read out at
+its far end, met that path with 164 ps to spare (bank B 0, run attn-7).
 
 Power grid
 ~~~~~~~~~~
 
 M8 (1.6 um at a 10.8 um pitch) and M9 (1.6 um at 25 um) carry both rails from bumps 50 um
-apart on each rail. M7 appears only in narrow straps over the tiles, which join their M6
+apart on each rail. The bump rows of the two rails alternate 25 um apart and are
+centered on the die, VDD outermost, so that each rail's rows are symmetric about the
+middle: VDD at y 13.2 to 263.2 um and VSS at 38.2 to 238.2 um. The M8 straps are offset
+so that one of each rail runs inside the middle-band gaps (VSS centered at y 134.45 um
+and VDD at 139.85 um). M7 appears only in narrow straps over the tiles, which join their M6
 pins to M8, so that M7 stays free for signals. The top's own rows reach M8 through M5
 straps (0.12 um at 2.7 um) and stacked vias. SRAM supply pins are M4 stripes, crossed by
 M5 straps in a macro grid. The static IR-drop limit of 3% is shared as 2.0% at the top and
