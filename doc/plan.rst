@@ -459,8 +459,9 @@ M8 (1.6 um at a 10.8 um pitch) and M9 (1.6 um at 25 um) carry both rails from bu
 apart on each rail. The bump rows of the two rails alternate 25 um apart and are
 centered on the die, VDD outermost, so that each rail's rows are symmetric about the
 middle: VDD at y 13.2 to 263.2 um and VSS at 38.2 to 238.2 um. The M8 straps are offset
-so that one of each rail runs inside the middle-band gaps (VSS centered at y 134.45 um
-and VDD at 139.85 um). M7 appears only in narrow straps over the tiles, which join their M6
+so that one of each rail runs inside the middle-band gaps (VSS centered at y 135.01 um
+and VDD at 140.41 um) and none crosses the ends of the M7 straps over the tiles, 1 um
+beyond each tile row. M7 appears only in narrow straps over the tiles, which join their M6
 pins to M8, so that M7 stays free for signals. The top's own rows reach M8 through M5
 straps (0.12 um at 2.7 um) and stacked vias. SRAM supply pins are M4 stripes, crossed by
 M5 straps in a macro grid. The static IR-drop limit of 3% is shared as 2.0% at the top and

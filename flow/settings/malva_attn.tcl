@@ -77,14 +77,16 @@ set macro_slots {
 # reach M8 only through them. A stack under a full M8 strap would leave M6 pads 1.57 um
 # tall, over the 0.64 um that the kit allows across M6, so each stack takes at most
 # seven rows of cuts (0.53 um). The M8 offset puts a VSS and a VDD strap inside the
-# 9.7 um gaps of the middle-band stacks (centered at y 134.45 and 139.85 um), whose rows
-# are fed from nowhere else.
+# 9.7 um gaps of the middle-band stacks (centered at y 135.01 and 140.41 um), whose rows
+# are fed from nowhere else, and keeps every M8 strap off the ends of the M7 straps over
+# the tiles, 1 um beyond each tile row's edge. An M8 strap across such an end put V7
+# arrays against it (M7.S.1, V7.S.1-2-3).
 set pdn_pin_layers {M9}
 set pdn_rails {M1 M2}
 set pdn_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-  M8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.31}
+  M8 {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.87}
   M9 {-width 1.6 -spacing 10.9 -pitch 25 -offset 11.7}
 }
 set pdn_connects {
