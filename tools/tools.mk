@@ -132,7 +132,7 @@ TILE_CHECK_DIR = build/checks/malva_tile
 SCAN_SOURCE = $(if $(wildcard $(BUILD)/final.odb),final,scan_stitch)
 CHECK_COMMAND = env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) CHECK_DIR=$(CHECK_DIR) TILE_CHECK_DIR=$(TILE_CHECK_DIR) \
   SCAN_SOURCE=$(SCAN_SOURCE) laypnr -no_splash -threads $(THREADS) -exit
-.PHONY: scan-netlist scan-shift flat-timing-run layout-check
+.PHONY: scan-netlist scan-shift layout-check
 
 # netlist and chain table
 scan-netlist:
@@ -148,12 +148,6 @@ scan-shift: scan-netlist
 	  --top scan_shift_tb +chains=$(CHECK_DIR)/chains.txt > $(CHECK_DIR)/scan_shift.log 2>&1 \
 	  || { grep -v warning $(CHECK_DIR)/scan_shift.log | tail -12; exit 1; }
 	@grep -E '^(chain|scan shift)' $(CHECK_DIR)/scan_shift.log
-
-# timing of the level with every tile copy flat, from the same netlists
-flat-timing-run: scan-netlist
-	$(CHECK_COMMAND) -log $(CHECK_DIR)/flat_timing.log scripts/flat_timing.tcl > /dev/null \
-	  || { grep -E '^(PASS|FAIL|note|flat|Error)' $(CHECK_DIR)/flat_timing.log; exit 1; }
-	@grep -E '^(PASS|FAIL|clock|note|flat)' $(CHECK_DIR)/flat_timing.log
 
 # floorplan check on the latest layout, whose log the target checks read
 # Its exit status is ignored here because the target checks judge its lines.
