@@ -124,6 +124,18 @@ FORCE:
 .PHONY: scan-sim flat-timing targets
 scan-sim: scan-shift
 flat-timing: flat-timing-run
+
+# timing of the level with every tile copy flat, from the netlists that scan-netlist
+# writes, in OpenSTA as the sign-off times
+# The layout tool gave cells inside a tile copy up to 9 ps more delay than the same cells
+# in the tile alone, at equal slew and load, and a tile path 34 ps short of what OpenSTA
+# and the tile's own sign-off give.
+.PHONY: flat-timing-run
+flat-timing-run: scan-netlist
+	env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) CHECK_DIR=$(CHECK_DIR) TILE_CHECK_DIR=$(TILE_CHECK_DIR) \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|note|flat|Error)' $(CHECK_DIR)/flat_timing.log; exit 1; }
+	@grep -E '^(PASS|FAIL|clock|note|flat)' $(CHECK_DIR)/flat_timing.log
 targets:
 	$(MAKE) LEVEL=malva_tile layout-check
 	$(MAKE) LEVEL=malva_attn layout-check

@@ -17,7 +17,7 @@ if {[info exists tile_master]} {
   read_verilog $::env(TILE_CHECK_DIR)/netlist.v
 }
 read_verilog $check_dir/netlist.v
-link_design -hier $top
+link_design $top
 if {[info exists tile_master]} {
   set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $tile_master" *] {get_full_name $cell}]]
 }
