@@ -14,18 +14,18 @@ malva_attn,bench_skid_peak_beats,3
 malva_attn,bench_stall_cycles,0
 malva_attn,bench_wait_push_cycles,1
 malva_attn,bench_window_key_rate_pct,28.8
-malva_attn,cell_area_um2,10444.2
-malva_attn,core_area_um2,157091
-malva_attn,die_area_um2,158001
+malva_attn,cell_area_um2,10500.3
+malva_attn,core_area_um2,151988
+malva_attn,die_area_um2,152882
 malva_attn,excepted_endpoints,80
 malva_attn,exceptions,3
-malva_attn,hold_slack_ns,0.007847
+malva_attn,hold_slack_ns,0.006314
 malva_attn,period_ns,0.74
-malva_attn,power_mw,322.25
-malva_attn,setup_slack_ns,0.01929
-malva_attn,synth_cells,58872
+malva_attn,power_mw,324.045
+malva_attn,setup_slack_ns,0.038633
+malva_attn,synth_cells,58590
 malva_attn,timed_endpoints,82829
-malva_attn,wire_length_um,937786
+malva_attn,wire_length_um,928206
 malva_tile,bench_cycles,5633
 malva_tile,bench_key_latency_cycles,39
 malva_tile,bench_key_latency_max_cycles,398
