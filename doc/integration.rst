@@ -219,7 +219,7 @@ committed.
 Outline, pins and layers
 ------------------------
 
-The top is 562.14 by 281.07 um. The stream input, ``clk``, ``rst_n``, ``scan_en`` and
+The top is 552.96 by 276.48 um and each tile 75.06 by 100.44 um. The stream input, ``clk``, ``rst_n``, ``scan_en`` and
 ``scan_in`` are on the west edge; the score stream, ``scan_out`` and ``m_axis_tready`` are
 on the east edge. No signal pin is on the north or south edge, and all signal pins are on
 M4. The block uses M1 to M7 for signals and M8 and M9 for its supply straps, and its
@@ -229,7 +229,11 @@ Power
 -----
 
 VDD and VSS reach the block on M9 straps (1.6 um at a 25 um pitch) over M8 straps (1.6 um
-at 10.8 um). The grid is designed for bumps of each rail 50 um apart along the straps.
+at 10.8 um). The grid is designed for bumps of each rail 50 um apart along the straps,
+in rows that alternate between the rails 25 um apart and are centered on the die: VDD at
+y 13.24 + 50k um (k = 0 to 5) and x 24.74 + 50j um, VSS at y 38.24 + 50k um (k = 0 to
+4) and x 12.24 + 50j um (j = 0 to 10), each bump on an M9 strap of its rail. The IR-drop figures hold for those
+positions; a chip whose bumps fall elsewhere over the block must analyze its own.
 The static IR-drop budget of the block is 2.0% at the top and 1.0% inside each tile, of
 the specification's 3% in all, and the chip's own drop comes on top of it.
 

@@ -272,7 +272,8 @@ the synthesized count to 1.5 times that figure.
      - registers
      - cell area (um²)
      - routed cells, before closure
-     - routed cells
+     - routed cells, release 1.0
+     - routed cells, release 1.1
    * - ``malva_tile``
      - 34,000
      - 68,000
@@ -281,6 +282,7 @@ the synthesized count to 1.5 times that figure.
      - 4,207
      - 34,903 (tile-4)
      - 34,111 (tile-5)
+     - 34,233 (tile-7)
    * - ``malva_attn`` own logic
      - 38,000
      - 76,000
@@ -289,18 +291,19 @@ the synthesized count to 1.5 times that figure.
      - 8,322
      - 100,873 (attn-5)
      - 70,549 (attn-7)
+     - 68,293 (attn-9)
 
 The top's own logic is 56% over the plan. Row statistics (about 21,000 cells, two group
 dot products and five FP32 adders) and scale-and-rotate (about 17,500 cells) were
 planned inside the 38,000, and the register files of ``r``, head and slot hold 5,534 of
 the top's flops. ``ROWS`` = 1 would halve the tiles and take the total to about 190,000
-placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives 343,437
-routed cells (8 x 34,111 + 70,549, runs tile-5 and attn-7) and 315,039 logic cells over
-both levels by the sign-off's count. ``ROWS`` therefore stays at 2, and the planned top
-size is 59,000 synthesized cells. The routed top holds about 11,200 cells more than its
-synthesized netlist: the clock tree, hold buffers (3,022, of them 1,225 at the input
-skid), setup repair and port buffers. Before the closure it held about 41,500 more,
-23,774 of them slew buffers from the router's crosstalk repair (``runs/closure.rst``).
+placed cells, further from the planned 310,000 than ``ROWS`` = 2, which gives 342,157
+routed cells (8 x 34,233 + 68,293, runs tile-7 and attn-9 of release 1.1). ``ROWS``
+therefore stays at 2, and the planned top size is 59,000 synthesized cells. The routed
+top holds about 10,900 cells more than the synthesized cells it keeps: the clock tree
+(1,500), hold buffers (1,662, of them 536 at the stream ports), setup repair (6,791) and
+port buffers. Before the closure it held about 41,500 more, 23,774 of them slew buffers
+from the router's crosstalk repair (``runs/closure.rst``).
 
 Floorplan
 ---------
@@ -349,6 +352,7 @@ Top
 A 2:1 die whose core is 1.08 um smaller each way needs a core of about 275.6 by 552.2 um
 for that area. The core is built at 1,020 rows by 10,220 sites (275.40 by 551.88 um,
 151,988 um², 62.1%), and the die at 552.96 by 276.48 um (152,882 um²), exactly 2:1.
+The routed top measures 62.10% (run attn-9).
 Release 1.0 stacked the middle band's two macros with a 12 um channel between two rows of
 84 um macros, which needs 277.6 um of core and left four of the six pin channels closed
 by a middle-band macro 2 um from their mouths.

@@ -240,3 +240,58 @@ are in the files named in the last column.
      - 4,959 (67.1%), 10,444 (60.5%)
      - c40709c
      - ``closure.rst``
+   * - tile-7
+     - ``malva_tile``
+     - routed at 68% (1,370 sites), whole sign-off with ``--record``: PASS
+     - +21.9
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 4,998, 67.99%
+     - db3d854
+     - ``release_1_1.rst``
+   * - attn-7b
+     - ``malva_attn``
+     - layout of attn-7 rebuilt, ``--only ir`` with the bump rows centered: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,974, 60.51%
+     - 931d594
+     - ``release_1_1.rst``
+   * - attn-8
+     - ``malva_attn``
+     - new macro field and 2:1 outline at 62%, whole sign-off with ``--record``: FAIL (``drc``: M7.S.1, V7.S.1-2-3 at the south tiles' grid edge)
+     - +37.3
+     - 0
+     - +8.4 at FF
+     - 0
+     - 18 (judged rules)
+     - 10,842, 62.00%
+     - 7a96859
+     - ``release_1_1.rst``
+   * - attn-8t
+     - ``malva_attn``
+     - trial: the input skid's clock gates on the earliest of their feeds; not kept
+     - +20.5 (flow)
+     - 0
+     - +7.6 (flow)
+     - 0
+     - not run
+     - not read
+     - 7a96859 and a change to ``flow/cts.tcl``
+     - ``release_1_1.rst``
+   * - attn-9
+     - ``malva_attn``
+     - M8 straps off the tiles' grid edges, whole sign-off with ``--record``: PASS
+     - +38.6 (sign-off), +16.1 (flat, OpenSTA)
+     - 0
+     - +6.3 at FF (sign-off), +0.1 at FF (flat)
+     - 0
+     - 0
+     - 10,989, 62.10%
+     - d58cb66
+     - ``release_1_1.rst``

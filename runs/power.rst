@@ -1,15 +1,16 @@
 Power and static IR drop at FF
 ==============================
 
-Both levels are analysed at FF (0.77 V) on the routed layouts of runs tile-6 and attn-7
-(commit f5593e2; the tile's layout is that of tile-5), from the sign-off's own database,
+Both levels are analysed at FF (0.77 V) on the routed layouts of runs tile-7 and attn-9
+(commit d58cb66), from the sign-off's own database,
 FF parasitics and workload activity of each run. The top counts every tile at the power
 of the tile's own run with the same activity, and every SRAM at its Liberty power plus
 the power booked for it (3 mW for each ``fakeram_256x128``, 2 mW for each
 ``fakeram7_64x256``). ``make power-record`` (``scripts/power_record.py`` and
 ``scripts/power_ir.tcl``) makes every figure below in one command, with the inputs in
 ``POWER_ATTN_RUN``, ``POWER_TILE_RUN`` and ``POWER_TILE_LIB``, and writes the tables to
-``build/power/record.rst``. It took 12 minutes on 4 threads.
+``build/power/record.rst``. It took 12 minutes on 4 threads, and 14 beside a sign-off
+run for release 1.1.
 
 Activity and corner
 -------------------
@@ -37,7 +38,7 @@ IR drop takes the pessimistic corner, high voltage and temperature with Cworst, 
 power estimate for the product takes the typical one ("Which corner for power analysis",
 summary). The kit's FF corner has the high voltage but is characterised at 0 C, and the
 sign-off extracts one set of parasitics for all corners, so neither the temperature nor
-Cworst is covered here. Leakage is 2.18 mW of the top's own cells and SRAMs, 2.06 mW of
+Cworst is covered here. Leakage is 2.22 mW of the top's own cells and SRAMs, 2.06 mW of
 it in the SRAMs, whose views are typical only, and 0.05 mW in each tile.
 
 Results
@@ -52,20 +53,20 @@ Results
      - top, workload
      - top, default
    * - standard cells, internal
-     - 13.48
-     - 22.14
-     - 21.04
-     - 47.77
+     - 13.45
+     - 22.10
+     - 22.82
+     - 49.60
    * - standard cells, switching
-     - 8.49
-     - 9.77
-     - 19.28
-     - 23.53
+     - 8.50
+     - 9.87
+     - 19.45
+     - 23.98
    * - standard cells, leakage
      - 0.05
      - 0.05
-     - 0.12
-     - 0.10
+     - 0.16
+     - 0.13
    * - SRAMs from Liberty, internal
      - 0.00
      - 0.00
@@ -75,7 +76,7 @@ Results
      - 0.00
      - 0.00
      - 1.23
-     - 0.85
+     - 0.84
    * - SRAMs from Liberty, leakage
      - 0.00
      - 0.00
@@ -89,13 +90,13 @@ Results
    * - tiles
      - 0.00
      - 0.00
-     - 176.24
-     - 255.60
+     - 176.03
+     - 256.13
    * - total
-     - 22.03
-     - 31.95
-     - 322.25
-     - 432.12
+     - 22.00
+     - 32.02
+     - 324.04
+     - 434.97
 
 .. list-table:: Static IR drop at FF (% of 0.77 V)
    :header-rows: 1
@@ -106,45 +107,49 @@ Results
      - VSS drop (%)
      - sign-off (%)
    * - tile, workload
-     - 22.03
-     - 0.50
-     - 0.46
-     - 0.50
+     - 22.00
+     - 0.34
+     - 0.36
+     - 0.36
    * - tile, default
-     - 31.95
-     - 0.89
-     - 0.94
+     - 32.02
+     - 1.07
+     - 1.09
      - not run
    * - top, workload
-     - 322.25
-     - 1.84
-     - 1.57
-     - 1.85
+     - 324.04
+     - 1.40
+     - 1.62
+     - 1.62
    * - top, default
-     - 432.12
-     - 2.29
-     - 2.28
+     - 434.97
+     - 2.02
+     - 2.35
      - not run
 
-On the workload the two levels drop 2.34% together (0.50% and 1.84%), as in the
+On the workload the two levels drop 1.98% together (0.36% and 1.62%), as in the
 sign-off, against 3% in the specification. The default rate adds 34% to the top's power
-(322.25 to 432.12 mW): the top's own cells go from 40.44 to 71.40 mW, most of it internal
+(324.04 to 434.97 mW): the top's own cells go from 42.43 to 73.71 mW, most of it internal
 power of the registers, whose clock pins then toggle every cycle, gated or not, and each
-tile from 22.03 to 31.95 mW. The drops would add to 3.18%, with the top over its 2.0%
-share. The worst point of the top on the workload is in the first north pin channel, at
-(54.2, 196.8), 14.2 mV on VDD; at the default rate it is the VDD pin of ``u_tile_2`` at
-(395.7, 194.8), 17.6 mV. That of the tile is a clock buffer, 3.8 mV on VDD for the
-workload and 6.9 mV at the default rate.
+tile from 22.00 to 32.02 mW. The drops would add to 3.44%, with the top over its 2.0%
+share. The worst points of the top on the workload are the current points of the tiles
+(VSS 12.5 mV at ``u_tile_6``, VDD 10.8 mV at ``u_tile_1``); the pin channels of the SRAM
+field read 9.0 mV at most (``runs/release_1_1.rst``).
 
 ::
 
-    Net              : VDD
-    Supply voltage   : 7.70e-01 V
-    Worstcase voltage: 7.56e-01 V
-    Average IR drop  : 2.58e-03 V
-    Worstcase IR drop: 1.41e-02 V
-    Percentage drop  : 1.84 %
-    malva_attn: workload power 322.25 mW, sign-off 322.25 mW; IR drop 1.838%, sign-off 1.846%
+    Net              : VSS
+    Supply voltage   : 0.00e+00 V
+    Worstcase voltage: 1.25e-02 V
+    Average IR drop  : 2.54e-03 V
+    Worstcase IR drop: 1.25e-02 V
+    Percentage drop  : 1.62 %
+    malva_attn: workload power 324.04 mW, sign-off 324.04 mW; IR drop 1.618%, sign-off 1.622%
+
+Release 1.0 (runs tile-6 and attn-7, commit f5593e2) read 22.03 and 322.25 mW on the
+workload and 0.50% and 1.84% of drop, with the worst point of the top in the first north
+pin channel (14.2 mV on VDD), which the bump rows and the macro field of release 1.1
+removed.
 
 Static analysis
 ---------------
@@ -199,7 +204,8 @@ north edge between the SRAM banks ``u_bank_a_2`` and ``u_bank_a_3``. Its power w
      - 1.59
      - 1.61
 
-On attn-5 the fixed script read 1.60% against the sign-off's 1.62%, and on attn-7 1.838%
+On attn-5 the fixed script read 1.60% against the sign-off's 1.62%, on attn-9 1.618%
+against 1.622%, and on attn-7 1.838%
 against 1.846%. What is left comes from the supply points: the source file maps each
 point onto the nodes of the M9 strap under it, where the sign-off has one terminal at
 each point. On attn-5, with the sign-off's own instance powers set on the bare database,

@@ -145,10 +145,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 6
 
 # routing
-# Global routes price the input skid's gated clock some 25 ps later against the port
-# budgets' reference register than extraction does, so hold repair there added 1,347
-# buffers, 160 of them at the skid, which left +68 ps of hold at FF once extracted. Hold
-# is repaired after the tree and on extracted wires only.
+# Hold repair on global routes found the input skid's ports short of the margin and
+# added 1,347 buffers, which left those paths +68 ps of hold at FF once extracted and cost
+# them setup. Hold is repaired after the tree and on extracted wires only.
 set global_route_hold_repair 0
 
 # SRAM clock pins hang on the register tree 40 ps early, the middle of the 0 to 60 ps
