@@ -186,7 +186,7 @@ passing whole runs (tile-4 and attn-5), and from the first run in a clean checko
        there was 2.02% of VDD against 2.0%.
      - high
      - The upper query and gain macros move up with the north row, so the gaps beside the
-       middle band stay 2 um; the drop is 1.84%.
+       middle band stay 2 um; the drop is 1.85% (sign-off).
      - ``ir`` in clean-1 (fails), attn-7 and clean-2
    * - 20
      - The hand-off constraints, written with both corners loaded, put the port delays on
@@ -241,7 +241,7 @@ score channels (256 bits each in 30.8 and 31.9 um), the area and outline (62.1%,
      - The plan gives the exact rows, 0.552 um for the flipped south row and multiples of
        0.048 um for the others (86.592, 143.088 and 191.904 um), and the layout's slots
        use them.
-     - attn-8 (floorplan and ``routing``)
+     - attn-8, attn-9 (floorplan and ``routing``)
    * - 24
      - The plan put input pins on the west edge and output pins on the east edge, which
        sends ``m_axis_tready`` 520 um west of the output skid it pops, and that path
@@ -249,15 +249,16 @@ score channels (256 bits each in 30.8 and 31.9 um), the area and outline (62.1%,
      - medium
      - The plan names the pins of each stream, with its ready, on that stream's edge, as
        the layout has them.
-     - attn-8 (floorplan check, pin sides)
+     - attn-8, attn-9 (floorplan check, pin sides)
    * - 25
      - With the new M8 offset the rows along the core's lower edge reach one rail through
        M5 from one side only, up to 9.7 um, about three times the drop of a row between
        two straps.
      - low
-     - Judged by the sign-off's drop map of the routed layout, which names the rows at
-       both edges.
-     - attn-8 (``ir``)
+     - Judged by the sign-off's drop map: on attn-9 the channel rows at the lower edge
+       read up to 9.0 mV on VSS and those at the upper edge 8.6 mV, inside the top's
+       15.4 mV (2.0%). No strap was added.
+     - attn-9 (``ir``)
    * - 26
      - The plan wrote the tile origin and pitch as 187.49 and 82.94 um, off the 0.432 um
        placement grid, and named the wrong end of a bank's read span as the farthest pin.

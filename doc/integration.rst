@@ -111,8 +111,9 @@ outputs. ``make handoff`` runs it on the files that it hands off. The fault
 constraints, and the check then fails with ``the timer warned while reading the hand-off
 set`` (``port 'rst_m' not found``).
 
-The figures below come from the final databases built at commit f5593e2 (the layout
-of runs tile-5 and attn-7), the top with the tile's views of the same build. They are
+The figures below come from the final databases built in the clean checkout of run
+clean-3 (commit 8e8f77b, the layouts of runs tile-7 and attn-9), the top with the tile's
+views of the same build. They are
 taken on the flow's own extraction, so they differ from the sign-off's figures, which
 come from an extraction of its own.
 
@@ -131,75 +132,75 @@ come from an extraction of its own.
    * - ``malva_tile``
      - func
      - SS
-     - 16.93
-     - 16.93
-     - 23.91
-     - 23.91
-     - 71.33 / 71.33
-     - 26.44 / 26.44
+     - 16.08
+     - 16.08
+     - 25.38
+     - 25.38
+     - 74.92 / 74.92
+     - 40.61 / 40.61
    * - ``malva_tile``
      - func
      - FF
-     - 166.26
-     - 166.26
-     - 8.17
-     - 8.17
-     - 166.26 / 166.26
-     - 13.39 / 13.39
+     - 169.87
+     - 169.87
+     - 8.49
+     - 8.49
+     - 169.87 / 169.87
+     - 18.45 / 18.45
    * - ``malva_tile``
      - shift
      - SS
-     - 5,229.68
-     - 5,229.68
-     - 23.91
-     - 23.91
-     - 5,229.68 / 5,229.68
-     - 26.44 / 26.44
+     - 5,149.29
+     - 5,149.29
+     - 25.38
+     - 25.38
+     - 5,149.29 / 5,149.29
+     - 40.61 / 40.61
    * - ``malva_tile``
      - shift
      - FF
-     - 5,566.05
-     - 5,566.05
-     - 8.17
-     - 8.17
-     - 5,566.05 / 5,566.05
-     - 13.39 / 13.39
+     - 5,528.87
+     - 5,528.87
+     - 8.49
+     - 8.49
+     - 5,528.87 / 5,528.87
+     - 18.45 / 18.45
    * - ``malva_attn``
      - func
      - SS
-     - 11.72
-     - 11.72
-     - 23.47
-     - 23.47
-     - 11.72 / 11.72
-     - 47.76 / 47.76
+     - 28.76
+     - 28.76
+     - 20.99
+     - 20.99
+     - 28.76 / 28.76
+     - 28.97 / 28.97
    * - ``malva_attn``
      - func
      - FF
-     - 164.62
-     - 164.62
-     - 7.92
-     - 7.92
-     - 164.62 / 164.62
-     - 29.24 / 29.24
+     - 174.57
+     - 174.57
+     - 8.02
+     - 8.02
+     - 174.57 / 174.57
+     - 9.14 / 9.14
    * - ``malva_attn``
      - shift
      - SS
-     - 3,363.49
-     - 3,363.49
-     - 23.47
-     - 23.47
-     - 3,363.49 / 3,363.49
-     - 47.76 / 47.76
+     - 3,856.36
+     - 3,856.36
+     - 20.99
+     - 20.99
+     - 3,856.36 / 3,856.36
+     - 28.97 / 28.97
    * - ``malva_attn``
      - shift
      - FF
-     - 4,549.48
-     - 4,549.48
-     - 7.92
-     - 7.92
-     - 4,549.48 / 4,549.48
-     - 27.56 / 27.56
+     - 4,839.21
+     - 4,839.21
+     - 8.02
+     - 8.02
+     - 4,839.21 / 4,839.21
+     - 9.14 / 9.14
 
 The two agree to 0.01 ps in every case. The first version of the script wrote one file
 a mode with both corners loaded, so that each port delay counted from the register

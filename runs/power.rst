@@ -147,7 +147,7 @@ field read 9.0 mV at most (``runs/release_1_1.rst``).
     malva_attn: workload power 324.04 mW, sign-off 324.04 mW; IR drop 1.618%, sign-off 1.622%
 
 Release 1.0 (runs tile-6 and attn-7, commit f5593e2) read 22.03 and 322.25 mW on the
-workload and 0.50% and 1.84% of drop, with the worst point of the top in the first north
+workload and 0.50% and 1.85% of drop (the sign-off's figures), with the worst point of the top in the first north
 pin channel (14.2 mV on VDD), which the bump rows and the macro field of release 1.1
 removed.
 

@@ -102,7 +102,7 @@ examined separately.
      - VSS
      - 6.0 / 6.0, 8.6 / 8.9, 9.0 / 9.0, 7.5 / 6.6
 
-Centering the bumps alone took the top of release 1.0 from 1.84% to 1.49% on VDD
+Centering the bumps alone took the top of release 1.0 from 1.85% to 1.49% on VDD
 (attn-7b), and left the closed first channel at 11.5 mV. With the new field the north
 and south channels read alike. The top's worst points are now the current points of the
 tiles in the sign-off's analysis (VDD 10.8 mV at ``u_tile_1``, VSS 12.5 mV at
@@ -209,6 +209,31 @@ the sign-off counts 4,966 um² of cells in the tile and 10,500 um² at the top. 
 figures of release 1.0 come from the layout of attn-7 rebuilt at commit 931d594 and timed
 with the OpenSTA script of release 1.1. The SLVT share of the top rose with the denser
 outline's repair and stays under the 32% limit.
+
+6. Clean checkout
+-----------------
+
+clean-3 ran ``make signoff`` with ``--release`` in 3,223 s on 15 cores. Lines of its log::
+
+    SIGNOFF PASS malva_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+    signoff 1.6d: malva_attn (block, asap7); logs in /var/cache/malva-build/clean3/signoff/malva_attn
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2042 s
+            note: the deck ran on 314 of the die's 1568 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 2291 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 242 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS malva_attn: 32 passed; not applicable: frozen, antenna
+    scan shift: 4 passed, 0 failed
+    scan shift: 40 passed, 0 failed
+    PASS hold ff: WNS 0.1 ps, TNS 0.0 ps
+    PASS clock skew at ss: 83.1 ps across 69675 sinks (limit 120 ps), ...
+    reset sim PASS: 1914 cycles after reset checked, 144 beats
+    PASS malva_attn utilization: 62.10% in build/malva_attn/final.def, target 62% to the nearest point
+    targets: 12 passed, 0 open (listed), 0 failed, 0 not run
+
+The tile's DRC drew 36 of its 88 windows. The surviving mutants are those of release 1.0.
 
 What was not checked or stays open
 ----------------------------------
