@@ -295,3 +295,25 @@ are in the files named in the last column.
      - 10,989, 62.10%
      - d58cb66
      - ``release_1_1.rst``
+   * - clean-3
+     - both
+     - clean checkout, ``make signoff`` with ``--release``, then ``make handoff`` of both levels: tile and top PASS with ``--release``, own checks and targets pass (12 of 12)
+     - tile +21.9, top +38.6
+     - 0
+     - tile +8.3, top +6.3 at FF
+     - 0
+     - 0
+     - 4,998 (67.99%), 10,989 (62.10%)
+     - 8e8f77b
+     - ``release_1_1.rst``
+   * - drc-3
+     - both
+     - second draw of DRC windows (``--seed 2``) on the GDS of clean-3: PASS
+     - -
+     - -
+     - -
+     - -
+     - 0 (tile 36 of 88 windows, top 314 of 1,568)
+     - -
+     - 8e8f77b
+     - ``release_1_1.rst``

@@ -33,6 +33,36 @@ and MX. 1,386 sites gave 67.1%, 1,370 sites give 67.99% (7,351 um² of core), an
 would give about 68.7%. Pins keep their edges. The tile's setup, hold, slew, IR drop and
 SLVT share stay within their limits at the denser outline (table below).
 
+Utilization checks
+------------------
+
+The target check (``make targets``) now reads utilization to the nearest point, 0.5 point
+either side of the target on the routed layout, and the floorplan check that CI runs on
+the placed layout allows only the growth that routing adds below the target's band:
+2.1 points in the tile and 0.4 at the top, where the placed and routed figures differ by
+1.9 to 2.1 points and by 0.3 points.
+
+.. list-table:: Utilization by the floorplan check
+   :header-rows: 1
+
+   * - layout
+     - tile placed
+     - tile routed
+     - top placed
+     - top routed
+   * - release 1.0 (tile-5, attn-7)
+     - 65.16% (fails, under 65.40%)
+     - 67.11% (fails, under 67.50%)
+     - 60.21% (fails, under 61.10%)
+     - 60.51% (fails, under 61.50%)
+   * - release 1.1 (tile-7, attn-9)
+     - 65.89%
+     - 67.99%
+     - 61.72%
+     - 62.10%
+
+Release 1.0's placed top passed CI's check at 60.2% under the old tolerance of four points.
+
 2. Top at 62%, 2:1
 ------------------
 
@@ -233,7 +263,14 @@ clean-3 ran ``make signoff`` with ``--release`` in 3,223 s on 15 cores. Lines of
     PASS malva_attn utilization: 62.10% in build/malva_attn/final.def, target 62% to the nearest point
     targets: 12 passed, 0 open (listed), 0 failed, 0 not run
 
-The tile's DRC drew 36 of its 88 windows. The surviving mutants are those of release 1.0.
+The tile's DRC drew 36 of its 88 windows. The second draws (drc-3, ``--seed 2``) passed on
+36 of the tile's windows and 314 of the top's. The hand-offs took 218 s (tile) and
+462 s (top), and their constraints time the hand-off netlists as the flow's do, to 0.01
+ps. The surviving mutants are those of release 1.0.
+Both final DEFs of clean-3 are byte for byte those of the build that attn-9 was signed
+off on. tile-7 ran on an earlier build of the tile, before its settings gained the floorplan
+check's tolerances and the route stage's hold switch (kept on), which leave its flow as
+it was; its views match those of clean-3 (``rebuilt``).
 
 What was not checked or stays open
 ----------------------------------
