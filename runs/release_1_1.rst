@@ -238,7 +238,9 @@ The cell counts and areas are the floorplan check's (cells and taps of the route
 the sign-off counts 4,966 um² of cells in the tile and 10,500 um² at the top. The flat
 figures of release 1.0 come from the layout of attn-7 rebuilt at commit 931d594 and timed
 with the OpenSTA script of release 1.1. The SLVT share of the top rose with the denser
-outline's repair and stays under the 32% limit.
+outline's repair and stays under the 32% limit. Like the floorplan check, it counts taps
+among the cells; of the placed logic cells alone (``make cell-classes``) it is 25.2% in
+the tile and 30.6% at the top.
 
 6. Clean checkout
 -----------------
