@@ -1,5 +1,6 @@
 LEVEL ?= malva_tile
 BUILD ?= build/$(LEVEL)
+TILE_DIR ?= build/malva_tile
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # sources of each level
@@ -130,12 +131,62 @@ flat-timing: flat-timing-run
 # The layout tool gave cells inside a tile copy up to 9 ps more delay than the same cells
 # in the tile alone, at equal slew and load, and a tile path 34 ps short of what OpenSTA
 # and the tile's own sign-off give.
-.PHONY: flat-timing-run
-flat-timing-run: scan-netlist
+.PHONY: flat-timing-run flat-spef
+flat-timing-run: scan-netlist $(if $(filter malva_attn,$(LEVEL)),flat-spef)
 	env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) CHECK_DIR=$(CHECK_DIR) TILE_CHECK_DIR=$(TILE_CHECK_DIR) \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|note|flat|Error)' $(CHECK_DIR)/flat_timing.log; exit 1; }
 	@grep -E '^(PASS|FAIL|clock|note|flat)' $(CHECK_DIR)/flat_timing.log
+# the top's parasitics with each net across a tile's edge joined to the tile's side of it
+FLAT_SPEF = build/checks/malva_attn/flat.spef
+flat-spef: $(FLAT_SPEF)
+$(FLAT_SPEF): build/malva_attn/final.spef $(TILE_DIR)/final.spef scripts/flat_spef.py
+	mkdir -p $(@D)
+	python3 scripts/flat_spef.py --top build/malva_attn/final.spef --block malva_tile=$(TILE_DIR)/final.spef --out $@.new
+	mv $@.new $@
+
+# the same, written as the instance u_attn of the view check's wrapper, with the port nets
+# named as the wrapper's nets, so that the wire of each port net lands where the timer
+# looks for it
+CHIP_SPEF = build/checks/malva_attn/chip.spef
+$(CHIP_SPEF): build/malva_attn/final.spef $(TILE_DIR)/final.spef scripts/flat_spef.py
+	mkdir -p $(@D)
+	python3 scripts/flat_spef.py --top build/malva_attn/final.spef --block malva_tile=$(TILE_DIR)/final.spef \
+	  --instance u_attn --out $@.new
+	mv $@.new $@
+
+# each level's timing views against the same boundary timed flat, at each corner that the
+# views are written for, one corner a session (scripts/view_check.tcl): the tile's views
+# inside the top, and the top's views inside a chip-side wrapper
+VIEW_CHECK_DIR = build/checks/view_check/$(LEVEL)
+VIEW_CHECK_CORNERS = SS TT FF
+VIEW_CHECK_LIB_DIR ?= $(BUILD)
+VIEW_CHECK_CASES = $(VIEW_CHECK_CORNERS:%=view-check-%)
+VIEW_CHECK_ENV = env VIEW_CHECK_BLOCK=$(LEVEL) VIEW_CHECK_TOP_BUILD=build/malva_attn \
+  VIEW_CHECK_TOP_CHECKS=build/checks/malva_attn VIEW_CHECK_TILE_CHECKS=build/checks/malva_tile \
+  TILE_DIR=$(TILE_DIR) VIEW_CHECK_SPEF=$(FLAT_SPEF) VIEW_CHECK_CHIP_SPEF=$(CHIP_SPEF) \
+  VIEW_CHECK_WRAPPER=scripts/view_check_wrapper.v
+.PHONY: view-check view-check-inputs $(VIEW_CHECK_CASES)
+view-check: $(VIEW_CHECK_CASES)
+	python3 scripts/view_check.py --level $(LEVEL) --dir $(VIEW_CHECK_DIR) --corners "$(VIEW_CHECK_CORNERS)"
+view-check-inputs:
+	$(MAKE) LEVEL=malva_tile finish views
+	$(MAKE) LEVEL=malva_attn finish views scan-netlist
+	$(MAKE) LEVEL=malva_attn flat-spef $(CHIP_SPEF)
+# The tile's flat side takes the port budgets' reference register from its view side, and
+# the top's view side takes the external registers' latency from its flat side.
+VIEW_CHECK_SIDES = $(if $(filter malva_tile,$(LEVEL)),view flat,flat view)
+$(VIEW_CHECK_CASES): view-check-%: view-check-inputs
+	mkdir -p $(VIEW_CHECK_DIR)
+	rm -f $(VIEW_CHECK_DIR)/*_$*.txt
+	for side in $(VIEW_CHECK_SIDES); do \
+	  $(VIEW_CHECK_ENV) VIEW_CHECK_SIDE=$$side VIEW_CHECK_CORNER=$* VIEW_CHECK_OUT=$(VIEW_CHECK_DIR)/$${side}_$*.txt \
+	    VIEW_CHECK_LATENCY=$(VIEW_CHECK_DIR)/latency_$*.txt VIEW_CHECK_REFERENCE=$(VIEW_CHECK_DIR)/reference_$*.txt \
+	    VIEW_CHECK_LIB=$(VIEW_CHECK_LIB_DIR)/$(LEVEL)_$*.lib \
+	    sta -no_splash -exit scripts/view_check.tcl > $(VIEW_CHECK_DIR)/$${side}_$*.log 2>&1 \
+	    || { tail -3 $(VIEW_CHECK_DIR)/$${side}_$*.log; exit 1; }; \
+	done
+
 targets:
 	$(MAKE) LEVEL=malva_tile layout-check
 	$(MAKE) LEVEL=malva_attn layout-check
@@ -229,6 +280,8 @@ signoff-own:
 	$(MAKE) LEVEL=malva_tile scan-sim
 	$(MAKE) LEVEL=malva_attn scan-sim
 	$(MAKE) LEVEL=malva_attn flat-timing
+	$(MAKE) -j 3 LEVEL=malva_tile view-check
+	$(MAKE) -j 3 LEVEL=malva_attn view-check
 	$(MAKE) reset-sim
 
 # hand-off views of a level for integration: GDS, LEF, Liberty at each corner, netlist,
@@ -241,6 +294,7 @@ handoff: finish views scan-netlist
 	cp $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib) $(HANDOFF)/
 	cp $(CHECK_DIR)/netlist.v $(HANDOFF)/$(LEVEL).v
 	$(MAKE) LEVEL=$(LEVEL) handoff-timing HANDOFF_NETLIST=$(HANDOFF)/$(LEVEL).v HANDOFF_SPEF=$(HANDOFF)/final.spef
+	$(MAKE) -j 3 LEVEL=$(LEVEL) view-check VIEW_CHECK_LIB_DIR=$(HANDOFF)
 	@ls $(HANDOFF)
 
 # stand-alone constraints of each mode and corner, from the final layout with the port

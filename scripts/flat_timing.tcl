@@ -22,8 +22,18 @@ if {[info exists tile_master]} {
   set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $tile_master" *] {get_full_name $cell}]]
 }
 
+# The top's parasitics are read with every net that crosses a tile's edge joined to the
+# tile's side of it (scripts/flat_spef.py). Read as two extractions, such a net kept only
+# the top's side, and a driver inside the tile lost the wire and pins outside it.
 set spef $build_dir/final.spef
 set routed [file exists $spef]
+if {$routed && [info exists tile_master]} {
+  set spef $check_dir/flat.spef
+  if {![file exists $spef]} {
+    puts "FAIL: $spef is missing"
+    exit 1
+  }
+}
 proc annotate {} {
   foreach tile $::tiles {
     read_spef -path $tile $::tile_dir/final.spef
@@ -38,7 +48,56 @@ annotate
 # Before the level is routed it has no clock tree either, so the clock stays ideal, every
 # tile included, and skew is not measured.
 set ::clock_tree_built $routed
-read_sdc constraints/$level.func.sdc
+set sdc constraints/$level.func.sdc
+
+# port budgets from the top's own registers
+# The constraints count the budgets from the register nearest the mean clock arrival. Flat,
+# the tiles' registers would join that mean and move the reference away from the one that
+# the sign-off, which sees each tile as a block, takes.
+proc top_port_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [lindex [split [get_full_name $pin] /] 0] in $::tiles} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    foreach corner {ss ff} {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        dict set times $corner [get_full_name $pin] [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  set gaps {}
+  dict for {corner pins} $times {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {pin time} $pins {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap {pin gap} $gaps {list [tcl::mathfunc::max {*}$gap] $pin}]]]
+  set reference [lindex $ranked 0 1]
+  puts "port budgets count from $reference"
+  return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+if {$routed && [llength $tiles]} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[regsub -line {^set outside \[at_mean_arrival clk\]$} $text {set outside [top_port_reference clk]} text] != 1} {
+    puts "FAIL: the port budgets' reference was not found in $sdc"
+    exit 1
+  }
+  set sdc $check_dir/flat_timing.sdc
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+}
+read_sdc $sdc
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $spef
