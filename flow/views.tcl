@@ -84,3 +84,39 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_latency
 write_timing_model -library_name ${top}_$view $build_dir/${top}_$view.lib
+
+# margins on the input constraints, in ps
+# On the release 1.1 layout the view check (scripts/view_check.tcl) read the top's view of
+# m_axis_tready up to 4.8 ps better for setup than flat timing, and of scan_in up to
+# 6.9 ps better for hold, where an 18 fF input wire meets the chip's driver. A table over
+# the slews at the pin holds neither, so every input constraint of the top takes a margin.
+set view_constraint_margins [dict get {malva_tile {} malva_attn {setup 5 hold 7}} $level]
+if {[llength $view_constraint_margins]} {
+  set file [open $build_dir/${top}_$view.lib]
+  set lines [split [read $file] \n]
+  close $file
+  set margin 0
+  set shifted 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check]} {
+      set margin [dict get $view_constraint_margins $check]
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set margin 0
+    }
+    if {$margin != 0 && [regexp {^\s*(values\()?"[-0-9.,]+"} $line]} {
+      regexp {^([^"]*")([-0-9.,]+)(".*)$} $line -> head numbers tail
+      set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value + $margin}]}] ,]
+      set line $head$numbers$tail
+      incr shifted
+    }
+    lappend out $line
+  }
+  if {!$shifted} {
+    error "no setup or hold constraint found in $build_dir/${top}_$view.lib"
+  }
+  set file [open $build_dir/${top}_$view.lib w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "view margins: setup [dict get $view_constraint_margins setup] ps, hold [dict get $view_constraint_margins hold] ps on $shifted table rows"
+}
