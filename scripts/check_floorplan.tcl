@@ -108,17 +108,28 @@ if {$bare_rows} {
 }
 
 # threshold mix
+# The limit is judged on the logic cells. Taps, fill and decap have no threshold choice
+# and are given beside it.
 set slvt 0
+set logic 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller] && [string match *_ASAP7_75t_SL [$master getName]]} {
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master getName] in $fill_cells} {
+    continue
+  }
+  incr logic
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
 }
-set slvt_share [expr {100.0 * $slvt / $cells}]
-puts [format "SLVT cells %d, %.1f%% of cells" $slvt $slvt_share]
+set slvt_share [expr {100.0 * $slvt / $logic}]
+puts [format "SLVT cells %d, %.1f%% of %d logic cells, %.1f%% of all %d cells" \
+  $slvt $slvt_share $logic [expr {100.0 * $slvt / $cells}] $cells]
 if {$slvt_share > $slvt_share_limit} {
-  fail [format "SLVT share %.1f%% is over %g%%" $slvt_share $slvt_share_limit]
+  fail [format "SLVT share %.1f%% of logic cells is over %g%%" $slvt_share $slvt_share_limit]
 }
 
 # macros where the settings put them

@@ -138,12 +138,14 @@ def check_layout(results, level, log_path, interface):
         results.skip(f"{level} utilization", f"no utilization in {log_path}")
 
     # threshold mix
-    match = re.search(r"^SLVT cells ([0-9]+), ([0-9.]+)% of cells", text, re.M)
+    match = re.search(r"^SLVT cells ([0-9]+), ([0-9.]+)% of ([0-9]+) logic cells, ([0-9.]+)% of all ([0-9]+) cells",
+                      text, re.M)
     if match:
         share = float(match.group(2))
         limit = values["slvt_share_limit"]
         results.judge(f"{level} SLVT share", share <= limit,
-                      f"{share:.1f}% of cells ({match.group(1)}) in {layout}, limit {limit:g}%")
+                      f"{share:.1f}% of {match.group(3)} logic cells ({match.group(1)} SLVT) in {layout}, "
+                      f"limit {limit:g}%; {match.group(4)}% of all {match.group(5)} cells with taps")
     else:
         results.skip(f"{level} SLVT share", f"no SLVT count in {log_path}")
 
