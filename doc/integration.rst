@@ -74,6 +74,27 @@ operation. The timer leaves out path exceptions with ``-to`` when it writes a vi
 the top's views keep the setup of ``scan_out`` that the func constraints exclude, and may
 be tighter than the constraints there.
 
+Every setup constraint of an input of the top's views carries 5 ps and every hold
+constraint 7 ps over what the timer wrote. The view check (``make LEVEL=NAME view-check``,
+``scripts/view_check.tcl``) times each level's boundary through its views and flat on the
+same layout and parasitics, at SS, TT and FF, one corner a session: the tile's views
+inside the top, by class of the tile's pins, and the top's views inside a wrapper
+(``scripts/view_check_wrapper.v``) that drives ``clk`` from one chip clock and puts the
+port budgets below on its ports, against external registers clocked at the top's mean
+register latency. A view may not read any class better than flat timing by more than
+2 ps, the interpolation error of its tables. On the release 1.1 views the top read
+``m_axis_tready`` up to 4.8 ps better for setup and ``scan_in`` up to 6.9 ps better for
+hold, where an 18 fF input wire meets the chip's driver, and the margins cover that. The
+top's views are therefore up to about 7 ps pessimistic on its inputs, and the tile's
+views read within 2.5 ps of flat timing (``runs/release_1_2.rst``).
+
+Flat timing (``make LEVEL=malva_attn flat-timing``, and the flat side of the view check)
+reads each tile copy's extraction under its instance path and the top's extraction with
+every net at a tile pin joined to the tile's side of it (``scripts/flat_spef.py``). The
+timer looks a boundary net up on its highest net, so two separate extractions would leave
+the far side's wire and pins out of it. The port budgets then count from the top's own
+registers, as the sign-off counts them through the tile's views.
+
 The abstract of each level has an obstruction over the whole block on every layer it
 uses, M1 to M6 in the tile and M1 to M9 at the top. The top's 489 signal pins are on M4
 and its supply pins on the M9 straps. The tile's signal pins are on M4 and M5 and its
