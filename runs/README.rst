@@ -317,3 +317,80 @@ are in the files named in the last column.
      - -
      - 8e8f77b
      - ``release_1_1.rst``
+   * - vc-1
+     - both
+     - view check on the release 1.1 layouts and views: tile PASS (views at most +0.39 ps better than flat), top FAIL (``m_axis_tready`` setup +4.78 ps, ``scan_in`` hold +6.85 ps better)
+     - -
+     - -
+     - flat hold at FF +24.04 ps on the tile's score outputs
+     - -
+     - -
+     - -
+     - 4b7182f
+     - ``release_1_2.rst``
+   * - sta-views
+     - ``malva_attn``
+     - trial: the top's FF view written in OpenSTA; 15 to 22 ps better than flat in every port group; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4b7182f and a trial script
+     - ``release_1_2.rst``
+   * - vc-2
+     - ``malva_attn``
+     - view check of the top's views with input constraint margins (5 ps setup, 7 ps hold): PASS, at most +0.03 ps better than flat
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fbfdb87
+     - ``release_1_2.rst``
+   * - tile-8
+     - ``malva_tile``
+     - whole sign-off with ``--record`` on the layout of release 1.1: PASS
+     - +21.9
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 4,998, 67.99%
+     - a160d6e (tile files unchanged to df1bf45)
+     - ``release_1_2.rst``
+   * - attn-10
+     - ``malva_attn``
+     - whole sign-off with ``--record`` with the top's views rebuilt with margins: PASS
+     - +38.6 (sign-off), +16.1 (flat)
+     - 0
+     - +6.3 at FF (sign-off), +7.4 at FF and +21.0 at SS (flat, boundary nets joined)
+     - 0
+     - 0
+     - 10,989, 62.10%
+     - df1bf45
+     - ``release_1_2.rst``
+   * - clean-4
+     - both
+     - clean checkout, ``make signoff`` with ``--release``, then ``make handoff`` of both levels: tile and top PASS with ``--release``, own checks (view check of both levels among them) and targets pass (12 of 12); GDS and final DEFs byte for byte those of clean-3
+     - tile +21.9, top +38.6; flat +16.1
+     - 0
+     - tile +8.3, top +6.3 at FF; flat +7.4 at FF, +21.0 at SS
+     - 0
+     - 0 (tile 36 of 88 windows, top 314 of 1,568)
+     - 4,998 (67.99%), 10,989 (62.10%)
+     - 12571b7
+     - ``release_1_2.rst``
+   * - ci-4
+     - both
+     - ``.ci/run`` in a clean clone with an empty home folder: PASS in 743 s, the top's two equivalence proofs EQUIVALENT with no open compare point (5,423 and 34,893 compared)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - efcc0fc
+     - ``release_1_2.rst``
