@@ -22,6 +22,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# modules that keep their borders (the ECO's saturation, which the routed top holds as a
+# block of its own between the score register and the beat multiplexer)
+if {[info exists ::env(SYNTH_KEEP)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

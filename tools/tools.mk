@@ -13,7 +13,7 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
   $(MACRO_LIBS)
 SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE ?= SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
-SYNTH_COMMAND = env SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD) SYNTH_FILES="$(RTL)" \
+SYNTH_COMMAND = env SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD) SYNTH_FILES="$(RTL)" $(if $(SYNTH_KEEP),SYNTH_KEEP="$(SYNTH_KEEP)") \
   SYNTH_SDC=constraints/$(LEVEL).func.sdc SYNTH_LIBS="$(SYNTH_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl
@@ -117,12 +117,15 @@ unit/%:
 	$(SIMULATE) -f tests/unit/$*_tb.f --top $*_tb $(PLUSARGS)
 
 # reset from an unknown start, in four states: make reset-sim [RESET_SIM_ARGS=+reset_cycles=12]
+# RESET_SIM_ROOT is the folder whose sources it reads (the ECO's patched copy, for one).
 RESET_SIM_DIR ?= build/reset_sim
+RESET_SIM_ROOT ?= .
 .PHONY: reset-sim
 reset-sim:
 	mkdir -p $(RESET_SIM_DIR)
-	$(SIMULATE) -f tests/reset_sim/malva_reset_tb.f --top malva_reset_tb --cache $(RESET_SIM_DIR)/cache \
-	  $(RESET_SIM_ARGS) > $(RESET_SIM_DIR)/run.log 2>&1 || { grep -v warning $(RESET_SIM_DIR)/run.log | tail -12; exit 1; }
+	cd $(RESET_SIM_ROOT) && $(SIMULATE) -f tests/reset_sim/malva_reset_tb.f --top malva_reset_tb \
+	  --cache $(abspath $(RESET_SIM_DIR))/cache $(RESET_SIM_ARGS) > $(abspath $(RESET_SIM_DIR))/run.log 2>&1 \
+	  || { grep -v warning $(RESET_SIM_DIR)/run.log | tail -12; exit 1; }
 	@grep 'reset sim' $(RESET_SIM_DIR)/run.log
 
 # own checks on the layout databases, in build/checks/LEVEL
@@ -164,8 +167,11 @@ layout-check:
 BENCH_FIGURE_DIR ?= build/bench_figures
 BENCH_FIGURE_RUNS ?= test=backpressure,seed=1 test=backpressure,seed=2 test=toggle test=wait_valid
 BENCH_NETLISTS ?= build/checks
-BENCH_NETLIST_SOURCES = $(BENCH_NETLISTS)/malva_attn/models/cells.v sim/fakeram_256x128.v sim/fakeram7_64x256.v \
-  $(BENCH_NETLISTS)/malva_tile/netlist.v $(BENCH_NETLISTS)/malva_attn/netlist.v rtl/malva_pkg.sv tb/malva_attn_tb.sv
+BENCH_TOP_CHECKS ?= $(BENCH_NETLISTS)/malva_attn
+BENCH_TB ?= tb/malva_attn_tb.sv
+BENCH_PLUSARGS ?=
+BENCH_NETLIST_SOURCES = $(BENCH_TOP_CHECKS)/models/cells.v sim/fakeram_256x128.v sim/fakeram7_64x256.v \
+  $(BENCH_NETLISTS)/malva_tile/netlist.v $(BENCH_TOP_CHECKS)/netlist.v rtl/malva_pkg.sv $(BENCH_TB)
 
 define bench_figures
 	mkdir -p $(BENCH_FIGURE_DIR)/$(1)
@@ -173,7 +179,7 @@ define bench_figures
 	  log=$(BENCH_FIGURE_DIR)/$(1)/$$run.log; \
 	  /usr/bin/time -f "$$run: %e s" -a -o $(BENCH_FIGURE_DIR)/$(1)/times.txt \
 	    $(SIMULATE) $(2) --top malva_attn_tb --threads $(THREADS) --cache $(BENCH_FIGURE_DIR)/$(1)/cache \
-	    $$(echo "+$$run" | sed 's/,/ +/g') > $$log 2>&1 && grep -q '^BENCH PASS' $$log \
+	    $$(echo "+$$run" | sed 's/,/ +/g') $(BENCH_PLUSARGS) > $$log 2>&1 && grep -q '^BENCH PASS' $$log \
 	    || { grep -v -e warning -e '^FIGURE' $$log | head -12; exit 1; }; \
 	  grep '^FIGURE' $$log | sed "s/^FIGURE/$(1) $$run/"; \
 	done
