@@ -199,6 +199,12 @@ between them. Beat ``j`` carries the scores of query rows ``4j`` to ``4j+3``, ro
 in bits ``32i+31:32i``. ``m_axis_tlast`` is set on the last beat of the last key of each
 key block. No score is lost or repeated under any pattern of ``m_axis_tready``.
 
+From release 1.3, a score that comes out of the arithmetic as an infinity leaves as the
+largest finite value of its sign (``0x7F7FFFFF`` for +infinity, ``0xFF7FFFFF`` for
+-infinity). A NaN score leaves as the canonical NaN (``0x7FC00000``), and every finite
+score leaves as computed. Softmax subtracts a row's running maximum, so one infinite score
+would turn its whole row into NaN. Releases 1.0 to 1.2 send the infinity itself.
+
 Ordering and holds
 ------------------
 

@@ -109,6 +109,13 @@ sixteen sums are added in FP32 as ``((g0+g1)+(g2+g3))+((g4+g5)+(g6+g7))`` and so
 four levels. The score carries no ``1/sqrt(128)`` factor, which software folds into the
 key gains.
 
+An infinity made inside the tree is non-finite for the next add, so it becomes NaN, and
+an infinity reaches the score only from the last add. From release 1.3 such a score is
+replaced by the largest finite FP32 value of its sign (exponent ``0xFE``, fraction all
+ones) before it leaves. The collector applies the rule between its score register and the
+beat multiplexer, so the output skid holds the replaced values. NaN and finite scores pass
+unchanged.
+
 FP32 add
 ~~~~~~~~
 
