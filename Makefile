@@ -23,6 +23,30 @@ else
 $(error LEVEL is malva_tile or malva_attn)
 endif
 
+# the top as changed by the functional ECO (release 1.3): make VARIANT=eco, once make eco-src
+# has copied and patched the sources
+ECO_BUILD = build/malva_attn_eco
+ECO_SRC = $(ECO_BUILD)/src
+TOP_BUILD = build/malva_attn
+TOP_CHECKS = build/checks/malva_attn
+VIEW_CHECK_NAME = $(LEVEL)
+VIEW_MARGINS = $(LEVEL)
+ifeq ($(VARIANT)$(LEVEL),ecomalva_attn)
+BUILD = $(ECO_BUILD)
+VIEW_CHECK_NAME = malva_attn_eco
+VIEW_MARGINS = release_1_3
+RTL = $(ECO_SRC)/rtl/malva_pkg.sv $(filter-out $(ECO_SRC)/rtl/malva_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+TOP_BUILD = $(ECO_BUILD)
+TOP_CHECKS = build/checks/malva_attn_eco
+ECO_START = build/malva_attn/final.odb
+export ECO_START
+# The saturation keeps its borders in the resynthesized netlist, as it stands in the routed
+# top. Flattened, synthesis filled the RTL's don't-care reads past the end of the output
+# skid's entries otherwise than release 1.2 did, in the fraction bits of the output register.
+SYNTH_KEEP = malva_score_saturate
+endif
+export VIEW_MARGINS
+
 SETTINGS = flow/settings/common.tcl flow/settings/$(LEVEL).tcl constraints/$(LEVEL).func.sdc
 TIMED = /usr/bin/time -f '$(@F): %e s, %M kB' -a -o $(abspath $(BUILD))/times.txt
 
@@ -37,6 +61,9 @@ route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
 
 include tools/tools.mk
+ifeq ($(VARIANT)$(LEVEL),ecomalva_attn)
+CHECK_DIR = $(TOP_CHECKS)
+endif
 
 # content stamps
 # A stage runs again only when a stamp changes, and a stamp is rewritten only when the
@@ -85,7 +112,7 @@ cts-views:
 VIEW_INPUTS = $(BUILD)/$(VIEW_SOURCE).odb $(if $(filter cts,$(VIEW_SOURCE)),,$(BUILD)/$(VIEW_SOURCE).spef)
 VIEW_STAMPS = $(foreach view,lef SS TT FF,$(BUILD)/views_$(view).sum)
 $(VIEW_STAMPS): $(BUILD)/views_%.sum: $(VIEW_INPUTS) FORCE
-	$(call stamp,$(VIEW_INPUTS) flow/views.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(VIEW_COMMAND) $*)
+	$(call stamp,$(VIEW_INPUTS) flow/views.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(VIEW_COMMAND) VIEW_MARGINS=$(VIEW_MARGINS) $*)
 
 # layout picture for the documents and run records
 PICTURE = $(BUILD)/$(patsubst malva_%,%,$(LEVEL)).png
@@ -122,7 +149,7 @@ FORCE:
 
 # own checks: scan shift through every chain, flat timing across the hierarchy, and the
 # targets that the sign-off does not judge (both levels, the bench figures and IR drop)
-.PHONY: scan-sim flat-timing targets
+.PHONY: scan-sim flat-timing targets targets-eco
 scan-sim: scan-shift
 flat-timing: flat-timing-run
 
@@ -138,32 +165,32 @@ flat-timing-run: scan-netlist $(if $(filter malva_attn,$(LEVEL)),flat-spef)
 	  || { grep -E '^(PASS|FAIL|note|flat|Error)' $(CHECK_DIR)/flat_timing.log; exit 1; }
 	@grep -E '^(PASS|FAIL|clock|note|flat)' $(CHECK_DIR)/flat_timing.log
 # the top's parasitics with each net across a tile's edge joined to the tile's side of it
-FLAT_SPEF = build/checks/malva_attn/flat.spef
+FLAT_SPEF = $(TOP_CHECKS)/flat.spef
 flat-spef: $(FLAT_SPEF)
-$(FLAT_SPEF): build/malva_attn/final.spef $(TILE_DIR)/final.spef scripts/flat_spef.py
+$(FLAT_SPEF): $(TOP_BUILD)/final.spef $(TILE_DIR)/final.spef scripts/flat_spef.py
 	mkdir -p $(@D)
-	python3 scripts/flat_spef.py --top build/malva_attn/final.spef --block malva_tile=$(TILE_DIR)/final.spef --out $@.new
+	python3 scripts/flat_spef.py --top $(TOP_BUILD)/final.spef --block malva_tile=$(TILE_DIR)/final.spef --out $@.new
 	mv $@.new $@
 
 # the same, written as the instance u_attn of the view check's wrapper, with the port nets
 # named as the wrapper's nets, so that the wire of each port net lands where the timer
 # looks for it
-CHIP_SPEF = build/checks/malva_attn/chip.spef
-$(CHIP_SPEF): build/malva_attn/final.spef $(TILE_DIR)/final.spef scripts/flat_spef.py
+CHIP_SPEF = $(TOP_CHECKS)/chip.spef
+$(CHIP_SPEF): $(TOP_BUILD)/final.spef $(TILE_DIR)/final.spef scripts/flat_spef.py
 	mkdir -p $(@D)
-	python3 scripts/flat_spef.py --top build/malva_attn/final.spef --block malva_tile=$(TILE_DIR)/final.spef \
+	python3 scripts/flat_spef.py --top $(TOP_BUILD)/final.spef --block malva_tile=$(TILE_DIR)/final.spef \
 	  --instance u_attn --out $@.new
 	mv $@.new $@
 
 # each level's timing views against the same boundary timed flat, at each corner that the
 # views are written for, one corner a session (scripts/view_check.tcl): the tile's views
 # inside the top, and the top's views inside a chip-side wrapper
-VIEW_CHECK_DIR = build/checks/view_check/$(LEVEL)
+VIEW_CHECK_DIR = build/checks/view_check/$(VIEW_CHECK_NAME)
 VIEW_CHECK_CORNERS = SS TT FF
 VIEW_CHECK_LIB_DIR ?= $(BUILD)
 VIEW_CHECK_CASES = $(VIEW_CHECK_CORNERS:%=view-check-%)
-VIEW_CHECK_ENV = env VIEW_CHECK_BLOCK=$(LEVEL) VIEW_CHECK_TOP_BUILD=build/malva_attn \
-  VIEW_CHECK_TOP_CHECKS=build/checks/malva_attn VIEW_CHECK_TILE_CHECKS=build/checks/malva_tile \
+VIEW_CHECK_ENV = env VIEW_CHECK_BLOCK=$(LEVEL) VIEW_CHECK_TOP_BUILD=$(TOP_BUILD) \
+  VIEW_CHECK_TOP_CHECKS=$(TOP_CHECKS) VIEW_CHECK_TILE_CHECKS=build/checks/malva_tile \
   TILE_DIR=$(TILE_DIR) VIEW_CHECK_SPEF=$(FLAT_SPEF) VIEW_CHECK_CHIP_SPEF=$(CHIP_SPEF) \
   VIEW_CHECK_WRAPPER=scripts/view_check_wrapper.v
 .PHONY: view-check view-check-inputs $(VIEW_CHECK_CASES)
@@ -191,6 +218,12 @@ targets:
 	$(MAKE) LEVEL=malva_tile layout-check
 	$(MAKE) LEVEL=malva_attn layout-check
 	python3 scripts/targets.py
+
+# the same with the ECO'd top (release 1.3), its bench runs and its sign-off report
+targets-eco:
+	$(MAKE) LEVEL=malva_tile layout-check
+	$(MAKE) VARIANT=eco LEVEL=malva_attn layout-check
+	python3 scripts/targets.py --top malva_attn_eco malva_attn-eco --bench build/signoff/malva_attn-eco/bench
 
 # cells that the layout adds, by class, with their area and power share
 CLASSES_DEF ?= $(BUILD)/final.def
@@ -224,19 +257,25 @@ gate:
 	@grep '^gate' $(BUILD)/gate.log
 
 # continuous integration, the README's test command
-# The function checks of both levels run beside the flow. Each level's early sign-off,
-# layout gate and equivalence follow its own flow, and the tile's part ends before the
-# top's starts, because both write the tile's netlist.
+# The function checks of both levels and of the ECO'd top run beside the flow. Each level's
+# early sign-off, layout gate and equivalence follow its own flow, and the tile's part ends
+# before the top's starts, because both write the tile's netlist. The ECO's layout starts
+# from the top's routed database, and its equivalence proves the ECO'd netlist against
+# the patched RTL through the resynthesized netlist.
 CI = build/ci
-.PHONY: ci ci-function-tile ci-function-attn ci-flow-tile ci-flow-attn ci-tile ci-attn
+.PHONY: ci ci-function-tile ci-function-attn ci-function-eco ci-flow-tile ci-flow-attn ci-tile ci-attn ci-eco
 ci:
-	$(MAKE) -j 4 ci-function-tile ci-function-attn ci-tile ci-attn
+	$(MAKE) eco-src
+	$(MAKE) -j 6 ci-function-tile ci-function-attn ci-function-eco ci-tile ci-attn ci-eco
 
 ci-function-tile:
 	signoff run signoff/malva_tile.toml -j 2 --only lock,design,bench,coverage,mutants --out $(CI)/malva_tile-function
 
 ci-function-attn:
 	signoff run signoff/malva_attn.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI)/malva_attn-function
+
+ci-function-eco:
+	signoff run signoff/malva_attn_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/malva_attn_eco-function
 
 ci-flow-tile:
 	$(MAKE) LEVEL=malva_tile finish views
@@ -254,18 +293,25 @@ ci-attn: ci-flow-attn ci-tile
 	$(MAKE) LEVEL=malva_attn gate check
 	$(MAKE) LEVEL=malva_attn equiv equiv-final
 
+ci-eco: ci-attn
+	$(MAKE) VARIANT=eco LEVEL=malva_attn finish
+	$(MAKE) VARIANT=eco LEVEL=malva_attn equiv equiv-final
+
 # sign-off of every level from its sources
 # The top's run needs the tile's own verdict, so the tile's run goes beside the top's flow.
 # The project's own checks go beside the top's run, and the target checks, which read
 # both runs, come last. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-tile signoff-attn signoff-attn-flow signoff-own
+.PHONY: signoff signoff-tile signoff-attn signoff-attn-flow signoff-own signoff-eco
 signoff:
 	$(MAKE) LEVEL=malva_tile finish views
 	$(MAKE) -j 2 signoff-tile signoff-attn-flow
 	$(MAKE) -j 2 signoff-attn signoff-own
 	$(MAKE) targets
+	$(MAKE) eco
+	$(MAKE) -j 2 signoff-eco eco-own
+	$(MAKE) targets-eco
 
 signoff-tile:
 	signoff run signoff/malva_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -275,6 +321,10 @@ signoff-attn-flow:
 
 signoff-attn:
 	signoff run signoff/malva_attn.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco:
+	$(MAKE) VARIANT=eco LEVEL=malva_attn synth
+	signoff run signoff/malva_attn_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-own:
 	$(MAKE) LEVEL=malva_tile scan-sim
@@ -329,24 +379,98 @@ $(HANDOFF_CASES): handoff-timing-%: handoff-sdc scan-netlist
 	  > $(HANDOFF_CHECK)/handoff_$*.log 2>&1 || { grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK)/handoff_$*.log; exit 1; }
 	@grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK)/handoff_$*.log
 
+# committed views of the ECO'd top, release 1.3: make committed-views-eco
+.PHONY: committed-views-eco
+committed-views-eco:
+	$(MAKE) committed-views COMMITTED_VIEWS_FROM=$(ECO_BUILD) COMMITTED_VIEWS_LEVELS=malva_attn COMMITTED_VIEWS_TO=views/release_1_3
+
 # committed abstract and timing views of both levels
 # The target writes the first line of each copy. The abstract's view session writes the
 # same line in place of the tool's own, since the sign-off compares abstracts line for line
 # and Liberty by its figures.
 COMMITTED_VIEWS_FROM ?= build
+COMMITTED_VIEWS_LEVELS ?= malva_tile malva_attn
+COMMITTED_VIEWS_TO ?= views
 .PHONY: committed-views
 committed-views:
-	mkdir -p views
-	for level in malva_tile malva_attn; do \
-	  from=$(COMMITTED_VIEWS_FROM)/$$level; \
+	mkdir -p $(COMMITTED_VIEWS_TO)
+	for level in $(COMMITTED_VIEWS_LEVELS); do \
+	  from=$(if $(filter $(ECO_BUILD),$(COMMITTED_VIEWS_FROM)),$(ECO_BUILD),$(COMMITTED_VIEWS_FROM)/$$level); \
 	  { echo "# generated by make views for $$level, copied to views/ by make committed-views"; \
-	    sed '1{/^#/d}' $$from/$$level.lef; } > views/$$level.lef.new || { rm views/$$level.lef.new; exit 1; }; \
-	  mv views/$$level.lef.new views/$$level.lef; \
+	    sed '1{/^#/d}' $$from/$$level.lef; } > $(COMMITTED_VIEWS_TO)/$$level.lef.new || { rm $(COMMITTED_VIEWS_TO)/$$level.lef.new; exit 1; }; \
+	  mv $(COMMITTED_VIEWS_TO)/$$level.lef.new $(COMMITTED_VIEWS_TO)/$$level.lef; \
 	  for corner in SS TT FF; do \
 	    { echo "/* generated by make views for $$level at $$corner, copied to views/ by make committed-views */"; \
-	      sed '1{/^\/\*/d}' $$from/$${level}_$$corner.lib; } > views/$${level}_$$corner.lib.new \
-	      || { rm views/$${level}_$$corner.lib.new; exit 1; }; \
-	    mv views/$${level}_$$corner.lib.new views/$${level}_$$corner.lib; \
+	      sed '1{/^\/\*/d}' $$from/$${level}_$$corner.lib; } > $(COMMITTED_VIEWS_TO)/$${level}_$$corner.lib.new \
+	      || { rm $(COMMITTED_VIEWS_TO)/$${level}_$$corner.lib.new; exit 1; }; \
+	    mv $(COMMITTED_VIEWS_TO)/$${level}_$$corner.lib.new $(COMMITTED_VIEWS_TO)/$${level}_$$corner.lib; \
 	  done; \
 	done
-	@ls views
+	@ls $(COMMITTED_VIEWS_TO)
+
+# functional ECO of the top (release 1.3)
+# The patch in eco/ is applied to a copy of the sources in the build folder, and the ECO's
+# synthesis, checks and sign-off read that copy. The layout starts from the routed top of
+# release 1.2: flow/eco_edit.tcl changes its netlist and places the new cells, and
+# flow/eco_route.tcl routes the nets that changed, ahead of the usual finishing stage.
+ECO_PATCH = eco/saturate.patch
+ECO_COPY = design.json rtl tb model sim tests/cases tests/reset_sim
+ECO_COPY_FILES = design.json $(wildcard rtl/* tb/* model/*.py sim/* tests/cases/* tests/reset_sim/*)
+.PHONY: eco-src eco eco-layout
+eco-src: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/src.sum: FORCE
+	$(call stamp,$(ECO_COPY_FILES) $(ECO_PATCH) scripts/eco_design.py,$(ECO_COPY))
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r design.json rtl tb model sim $(ECO_SRC)/
+	cp -r tests/cases tests/reset_sim $(ECO_SRC)/tests/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
+
+# release 1.2's top, then the ECO's layout, views and netlist
+eco: eco-src
+	$(MAKE) LEVEL=malva_tile finish views
+	$(MAKE) LEVEL=malva_attn finish
+	$(MAKE) VARIANT=eco LEVEL=malva_attn eco-layout
+
+ifeq ($(VARIANT)$(LEVEL),ecomalva_attn)
+eco-layout: finish views scan-netlist picture
+$(BUILD)/eco_edit.sum: FORCE
+	$(call stamp,$(ECO_START) flow/eco_edit.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(LAYOUT_COMMAND))
+$(BUILD)/eco_route.sum: FORCE
+	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.tcl $(SETTINGS) $(LAYOUT_HOOKS),$(LAYOUT_COMMAND))
+$(BUILD)/eco_route.sum: $(BUILD)/eco_edit.odb
+$(BUILD)/route.odb: $(BUILD)/eco_route.sum
+	$(TIMED) $(LAYOUT_COMMAND) -log $(BUILD)/eco_route.log flow/eco_route.tcl > /dev/null
+endif
+
+# the project's own checks on the ECO'd top
+# The reset simulation runs in the patched copy. The testbench runs on the netlists: release
+# 1.2's bench on release 1.2's top and the ECO's bench on the ECO'd top, every run, whose
+# figures must agree, and the ECO's case on release 1.2's top, which must fail there.
+ECO_BENCH = $(ECO_BUILD)/bench
+ECO_RUNS = test=workload test=backpressure,seed=1 test=backpressure,seed=2 test=toggle test=wait_valid \
+  test=reset test=halves test=deadlock test=queries_rewrite test=malformed test=arith_holds test=schedule
+ECO_BENCH_PATCHED = BENCH_TB=$(ECO_SRC)/tb/malva_attn_tb.sv BENCH_PLUSARGS=+cases=$(ECO_SRC)/tests/cases
+.PHONY: eco-reset-sim eco-bench eco-own
+eco-reset-sim: eco-src
+	$(MAKE) reset-sim RESET_SIM_ROOT=$(ECO_SRC) RESET_SIM_DIR=$(ECO_BUILD)/reset_sim
+
+eco-bench: eco-src
+	$(MAKE) LEVEL=malva_attn scan-netlist
+	$(MAKE) VARIANT=eco LEVEL=malva_attn scan-netlist
+	rm -rf $(ECO_BENCH)
+	$(MAKE) bench-figures-netlist BENCH_FIGURE_DIR=$(ECO_BENCH)/release_1_2 BENCH_FIGURE_RUNS="$(ECO_RUNS)"
+	$(MAKE) bench-figures-netlist BENCH_FIGURE_DIR=$(ECO_BENCH)/release_1_3 BENCH_FIGURE_RUNS="$(ECO_RUNS)" \
+	  BENCH_TOP_CHECKS=build/checks/malva_attn_eco $(ECO_BENCH_PATCHED)
+	-$(MAKE) bench-figures-netlist BENCH_FIGURE_DIR=$(ECO_BENCH)/case_on_1_2 BENCH_FIGURE_RUNS=test=arith_holds \
+	  $(ECO_BENCH_PATCHED) > $(ECO_BENCH)/case_on_1_2.log 2>&1
+	python3 scripts/eco_bench.py --dir $(ECO_BENCH) --runs "$(ECO_RUNS)" --changed test=arith_holds
+
+eco-own: eco-src
+	$(MAKE) VARIANT=eco LEVEL=malva_attn scan-sim
+	$(MAKE) VARIANT=eco LEVEL=malva_attn flat-timing
+	$(MAKE) -j 3 VARIANT=eco LEVEL=malva_attn view-check
+	$(MAKE) eco-reset-sim
+	$(MAKE) eco-bench

@@ -85,22 +85,36 @@ report_worst_slack -min
 report_clock_latency
 write_timing_model -library_name ${top}_$view $build_dir/${top}_$view.lib
 
-# margins on the input constraints, in ps
+# margins on the input constraints, in ps, as pin pattern, check and margin
 # On the release 1.1 layout the view check (scripts/view_check.tcl) read the top's view of
 # m_axis_tready up to 4.8 ps better for setup than flat timing, and of scan_in up to
 # 6.9 ps better for hold, where an 18 fF input wire meets the chip's driver. A table over
-# the slews at the pin holds neither, so every input constraint of the top takes a margin.
-set view_constraint_margins [dict get {malva_tile {} malva_attn {setup 5 hold 7}} $level]
+# the slews at the pin holds neither. Release 1.2 put both margins on every input
+# constraint of the top; release 1.3 puts each only on the pins where it was measured.
+set margin_set [expr {[info exists ::env(VIEW_MARGINS)] ? $::env(VIEW_MARGINS) : $level}]
+set view_constraint_margins [dict get {
+  malva_tile {}
+  malva_attn {* setup 5 * hold 7}
+  release_1_3 {m_axis_tready setup 5 scan_in* hold 7}
+} $margin_set]
 if {[llength $view_constraint_margins]} {
   set file [open $build_dir/${top}_$view.lib]
   set lines [split [read $file] \n]
   close $file
+  set pin ""
   set margin 0
   set shifted 0
   set out {}
   foreach line $lines {
-    if {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check]} {
-      set margin [dict get $view_constraint_margins $check]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set margin 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check]} {
+      set margin 0
+      foreach {pattern kind value} $view_constraint_margins {
+        if {$kind eq $check && [string match $pattern $pin]} {
+          set margin $value
+        }
+      }
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set margin 0
     }
@@ -113,10 +127,10 @@ if {[llength $view_constraint_margins]} {
     lappend out $line
   }
   if {!$shifted} {
-    error "no setup or hold constraint found in $build_dir/${top}_$view.lib"
+    error "no setup or hold constraint of the margins found in $build_dir/${top}_$view.lib"
   }
   set file [open $build_dir/${top}_$view.lib w]
   puts -nonewline $file [join $out \n]
   close $file
-  puts "view margins: setup [dict get $view_constraint_margins setup] ps, hold [dict get $view_constraint_margins hold] ps on $shifted table rows"
+  puts "view margins ($margin_set): $view_constraint_margins on $shifted table rows"
 }

@@ -204,10 +204,10 @@ def check_bench(results, bench_dir, goals):
               f"over {len(figures['stall_cycles'])} runs")
 
 
-def check_ir_drop(results, reports, limits):
+def check_ir_drop(results, reports, limits, folders):
     drops = {}
     for level in LEVELS:
-        path = reports / level / "report.json"
+        path = reports / folders[level][1] / "report.json"
         figure = json.loads(path.read_text())["figures"].get("ir_drop_pct") if path.exists() else None
         if figure is None:
             results.skip(f"{level} IR drop", f"no ir_drop_pct in {path}")
@@ -232,16 +232,20 @@ def main():
                         help="folder of the bench runs' logs (default build/signoff/malva_attn/bench)")
     parser.add_argument("--reports", type=Path, default=Path("build/signoff"),
                         help="folder of LEVEL/report.json (default build/signoff)")
+    parser.add_argument("--top", nargs=2, metavar=("CHECKS", "REPORT"), default=("malva_attn", "malva_attn"),
+                        help="folder names of the top's floorplan check and sign-off report, for the ECO'd "
+                             "top malva_attn_eco malva_attn-eco (default malva_attn malva_attn)")
     args = parser.parse_args()
+    folders = {"malva_tile": ("malva_tile", "malva_tile"), "malva_attn": tuple(args.top)}
 
     limits = {level: tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text()) for level in LEVELS}
     interface = interface_edges(Path("doc/interface.rst"))
     results = Results(pending_rows(Path("signoff/pending")))
 
     for level in args.levels:
-        check_layout(results, level, args.checks / level / "floorplan.log", interface)
+        check_layout(results, level, args.checks / folders[level][0] / "floorplan.log", interface)
     check_bench(results, args.bench, limits["malva_attn"].get("goal", []))
-    check_ir_drop(results, args.reports, limits)
+    check_ir_drop(results, args.reports, limits, folders)
 
     if args.levels == list(LEVELS):
         results.unmatched()
