@@ -11,10 +11,10 @@ index e072ccc..94b1bdf 100644
      "rtl/malva_output_skid.sv",
      "rtl/malva_attn.sv"
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index fd1c98e..ebfe327 100644
+index fd1c98e..2dfed99 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -744,6 +744,93 @@ def case_holds(case):
+@@ -744,6 +744,135 @@ def case_holds(case):
      case.key_block(2, 0, SLOTS_LOW)
  
  
@@ -22,9 +22,11 @@ index fd1c98e..ebfe327 100644
 +# exactly scaled, so a query element 2^-7 times a key element k gives k * 2^137. A uniform
 +# query row of 2^(offset - 7), of either sign, scales a key's whole score tree by a power of
 +# two, and the offset picks the tree level at which the key overflows. Random rows of about
-+# 2^-100 give ordinary scores in the same beats.
++# 2^-9 give ordinary scores with most keys in the same beats, and a fitted key overflows in
++# the last add for each of them.
 +
 +SATURATE_GAIN = 72
++SATURATE_SPREAD = 2.0 ** -9
 +
 +# sign and offset of each uniform query row, None for a random one
 +SATURATE_ROWS = [
@@ -50,6 +52,41 @@ index fd1c98e..ebfe327 100644
 +    values = [0] * 128
 +    for index, chunk in chunks.items():
 +        values[8 * index:8 * index + len(chunk)] = chunk
++    return values
++
++
++def solve(matrix, vector):
++    size = len(vector)
++    rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
++    for column in range(size):
++        pivot = max(range(column, size), key=lambda i: abs(rows[i][column]))
++        rows[column], rows[pivot] = rows[pivot], rows[column]
++        for i in range(size):
++            if i != column:
++                factor = rows[i][column] / rows[column][column]
++                rows[i] = [a - factor * b for a, b in zip(rows[i], rows[column])]
++    return [rows[i][size] / rows[i][i] for i in range(size)]
++
++
++def fitted_key(rows):
++    """Level 3 in both halves for the uniform rows, and halves of 1.5 * 2^127 for each of rows.
++
++    Each pair of elements is 3 * 2^-16 plus and minus a step of 2^-16, so every chunk of the
++    key sums to that of level_key(3) exactly and a uniform row does not see the steps. The
++    steps are fitted to the differences within the pairs of the random rows.
++    """
++    base = 3 * 2.0 ** -16
++    target = 1.5 * 2.0 ** -17
++    values = []
++    for start in (0, 64):
++        reals = [[bf16_real(x) for x in row[start:start + 64]] for row in rows]
++        differences = [[row[i] - row[i + 1] for i in range(0, 64, 2)] for row in reals]
++        gram = [[sum(a * b for a, b in zip(x, y)) for y in differences] for x in differences]
++        needs = [target - base * sum(row) for row in reals]
++        weights = solve(gram, needs)
++        for pair in range(32):
++            step = round(sum(w * d[pair] for w, d in zip(weights, differences)) * 2 ** 16)
++            values += [bf16_from_real((3 + step) * 2.0 ** -16), bf16_from_real((3 - step) * 2.0 ** -16)]
 +    return values
 +
 +
@@ -82,21 +119,26 @@ index fd1c98e..ebfe327 100644
 +    rows = []
 +    for row_type in SATURATE_ROWS:
 +        if row_type is None:
-+            rows.append(activation_row(rng, 2.0 ** -100))
++            rows.append(activation_row(rng, SATURATE_SPREAD))
 +        else:
 +            sign, offset = row_type
 +            rows.append([bf16_power(offset - 7, sign)] * 128)
 +    case.query_block(0, [0], rows=rows)
 +
-+    # last-add overflow, 0x7F7FFFFE, random last-add overflow, level 3, 0x7F7FFFFF, a tie that
-+    # rounds up to overflow, random last-add overflow of the other sign, level 1
++    # last-add overflow, 0x7F7FFFFE, random last-add overflow, level 3 that overflows in the
++    # last add for the other rows, its negative, -0x7F7FFFFF from two halves of 0x7EFFFFFF
++    # that overflow only in the last add at offset 1, a tie that rounds up to overflow,
++    # random last-add overflow of the other sign, level 1
 +    query = arith.normalize_row([bf16_power(-7)] * 128, fp32_from_real(1.0), gains, pairs)
++    fitted = fitted_key([row for row, row_type in zip(rows, SATURATE_ROWS) if row_type is None])
 +    keys = [
 +        level_key(4),
 +        chunks_key({index: ones_chunk(-14) for index in range(16)}),
 +        final_overflow_key(rng, query, gains, pairs, 0),
-+        level_key(3),
-+        chunks_key({0: [bf16_power(-10)], 8: ones_chunk(-11)}),
++        fitted,
++        negate(fitted),
++        negate(chunks_key({0: ones_chunk(-11), 1: [bf16_power(-34)],
++                           8: ones_chunk(-11), 9: [bf16_power(-34)]})),
 +        chunks_key({0: [bf16_power(-10)], 8: [bf16_power(-11)], 9: ones_chunk(-12)}),
 +        final_overflow_key(rng, query, gains, pairs, 1),
 +        level_key(1),
@@ -108,7 +150,7 @@ index fd1c98e..ebfe327 100644
  CASES = {
      'workload': case_workload,
      'backpressure': case_backpressure,
-@@ -758,6 +845,7 @@ CASES = {
+@@ -758,6 +887,7 @@ CASES = {
      'holds': case_holds,
      'window_load': case_window_load,
      'window_halves': case_window_halves,
@@ -292,35 +334,38 @@ index b6befff..1e9eeb1 100644
      random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
      if (random_state == 0) random_state = 1;
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index eeae91c..b0865f0 100644
+index eeae91c..b5cefe2 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -180,6 +180,19 @@ The beat counts below are for ``R = 2``.
+@@ -180,6 +180,22 @@ The beat counts below are for ``R = 2``.
         the 8 heads, all in one half of the window, and four rotation packets behind each
         block write the other half for the next period. Two periods are sent, and the first
         key block of a third ends the case.
 +   * - ``saturate``
-+     - 217
-+     - 32
-+     - One query block and eight keys with scores near the largest FP32 value. Epsilon
++     - 225
++     - 36
++     - One query block and nine keys with scores near the largest FP32 value. Epsilon
 +       1.0, gains of 2^72 and an identity slot scale small rows exactly. Twelve query
 +       rows are uniform (±2^-8, ±2^-7 or ±2^-6), so they scale a key's whole score tree
-+       by a power of two, and four random rows give ordinary scores in the same beats.
-+       Scores that overflow in the last add of the tree with both halves finite, one of
-+       them only by rounding a tie, leave as the largest finite value of their sign.
-+       Scores that overflow in a group or at an inner level of the tree stay the
-+       canonical NaN, and exactly 0x7F7FFFFF, 0x7F7FFFFE and their negatives pass
-+       unchanged. Both infinities occur in every lane, and the testbench runs the case
-+       with a random ``m_axis_tready``.
++       by a power of two, and four random rows of about 2^-9 give ordinary scores with
++       most keys in the same beats. Scores that overflow in the last add of the tree with
++       both halves finite, one of them only by rounding a tie, leave as the largest finite
++       value of their sign. Every row receives such scores of both signs. The random rows
++       and the rows of ±2^-8 get them from two keys of opposite sign whose element pairs
++       are fitted to the random rows, and the rows of ±2^-6 from the 0x7F7FFFFE key and
++       from a key of the other sign with two halves of 0x7EFFFFFF. Scores that overflow in
++       a group or at an inner level of the tree stay the canonical NaN, and exactly
++       0x7F7FFFFF, 0x7F7FFFFE and their negatives pass unchanged. The testbench runs the
++       case with a random ``m_axis_tready``.
  
  The testbench measures the key rate of ``window`` from its first score to its last, and
  that of the two scheduler orders from the first score to the first score of their last
 diff --git a/tests/cases/saturate.in.hex b/tests/cases/saturate.in.hex
 new file mode 100644
-index 0000000..95d5408
+index 0000000..c06d11e
 --- /dev/null
 +++ b/tests/cases/saturate.in.hex
-@@ -0,0 +1,218 @@
+@@ -0,0 +1,226 @@
 +100053f8000003f8000003f8000003f8000003f8000003f8000003f8000003f800000
 +000036380638063806380638063806380638063806380638063806380638063806380
 +000006380638063806380638063806380638063806380638063806380638063806380
@@ -362,14 +407,14 @@ index 0000000..95d5408
 +00000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
 +00000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
 +10000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
-+020010c988d588c998c840d460aa28c820c668bc78c5b8dab0d468dbf8d1c8d740db5
-+000008cbf8ba78d010d840d278d4e0db60ce48d0c0dc58c7f0d5a8d1808b20d500c54
-+000000b868cc20d948c4e8c118d600b098d8b8d848d158d130d140d9f8d138db48d13
-+000000dd10cc08cb90d3f8cc20d510c8d0d110d008d710c790d9e0dd18bba0d158c19
-+000000d348d9e0d900d2d0d860c518e068d830e048c868d078dee0cef8c1b0d8c8d85
-+000008d808ce98c838b5d0d998c9c0d9b0dd48dbe0d810e3d8d008cb18cad8c1a8c50
-+000008dc00c2c8abc0d938d578d3f8cc18dc08dcd8d940d9e8d9d0c7a0c1e8c970bc6
-+100008d2e0d5e0cbd0d318bad8d9d0ca18d7f8d4f8cce8dc08d2d0c160ccd0d4f8c3f
++020013a18bad8ba19ba043ac63822ba0239e6b947b9dbbb2b3ac6bb3fba9cbaf43b35
++00000ba3fb927ba813b043aa7bace3b363a64ba8c3b45b9ff3adaba9836323ad039d4
++000003906ba423b14b9ceb991bae03889bb0bbb04ba95ba933a943b1fba93bb34ba93
++000003b513a40ba393abfba423ad13a0d3a913a80baf139f93b1e3b51b93a3a95b999
++000003ab4bb1e3b103aad3b0639d1bb86bb033b84ba06ba87bb6e3a6fb99b3b0cbb05
++00000bb00ba69ba03b8dd3b19ba1c3b1b3b54bb3e3b013bbdba80ba31ba2db99ab9d0
++00000bb4039acb83c3b13bad7babfba41bb40bb4dbb143b1ebb1d39fa399eba173946
++10000baae3ade3a3d3ab1b92dbb1d3a21baffbacfba4ebb40baad39963a4d3acfb9bf
 +030013c803c803c803c803c803c803c803c803c803c803c803c803c803c803c803c80
 +000003c803c803c803c803c803c803c803c803c803c803c803c803c803c803c803c80
 +000003c803c803c803c803c803c803c803c803c803c803c803c803c803c803c803c80
@@ -402,22 +447,22 @@ index 0000000..95d5408
 +00000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
 +00000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
 +10000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
-+070018da08d930d190d950df80dc70d208b4c8a718d158df30da90d970dfb8d130d81
-+000008ce78b580cac0da60d098d2f8cce0d430c620d9f8c0e8daf8c6b8dbe8d0b8ae3
-+000008d078d970d400b468d3a8cee095d8c0e8c328d438dc20dc30d938c0a0c2d0d8b
-+000000d9b8d800d238d350dd30cd38d5f0d168d758d860d8d8dd68dd98dd40d870e0e
-+000000c9e8d1e0d0f0c6f8c5d8cbb0d710d290c8c8d970da08ca10c198ca80c730a69
-+000008d4f8d8e8da48d1f8d240d558d9e0cc40d3d8ade0c1d8dad0d690d548cc68d5f
-+000000d858ac38d3a8d8e0da08d228d018c658dbe0dc18d6c0d370db88db48e2e8d7a
-+100000d9b0cdf8dc28e058d888beb8dd60c0d8e020da80b878d838ced8b800da98d5d
-+080018d9e0dc38c920b7d8c690d2b0c070d598c818d0a0d280c348d038cc80d0a0d29
-+000000d6c8e1b0d050e028d0f0b010d748dde8d9a8d280b4e0dd80dee0c048da18d53
-+000008df30d8f8d1a8e148e178dc18d538e040c6f8cc90d828d388d908d968cc10d23
-+000008d9c8dc90cbc8d8f8d808c048e038d548cfe8d3b8d3c8ce90d3b0c630b8c8d0e
-+000000dc60d0c0d0f8ddd8d338a3c0dff8d438d9c0c438ad98d210da80c258d3a0cbd
-+0000089f90bda8e0e0cb80d0e0d3a8da50da40ce78cc30cf00ce70d980d8d8d1a8cb2
-+000008c7b8d2d0be98d5c8b9d8db38b308d098dfc0c650d5d8d0d0c830dbd8d318d6a
-+100008d9a8d108c598cab0d1a8df58dec0dd38d9189658d080c2d0d9f0d6f0d5f8dae
++07001bb20bb133a993b153b783b473aa0b8ccb7f1ba95bb733b293b173b7bba933b01
++00000ba67b8d83a2c3b263a89baafba4e3ac339e23b1fb98ebb2fb9ebbb3eba8bb863
++00000ba87bb173ac038c6bababa6e36ddb98eb9b2bac3bb423b433b13b98a39ad3b0b
++000003b1bbb003aa3bab53b533a53badf3a96baf5bb063b0dbb56bb59bb543b073b8e
++000003a1eba9e3a8f39efb9ddba3b3af13aa93a0cbb173b20ba213999ba2839f337e9
++00000bacfbb0ebb24ba9fbaa43ad5bb1e3a443abdb85e399dbb2d3ae93ad4ba46badf
++000003b05b843bababb0e3b20baa2ba81b9e5bb3e3b41baec3ab73b38bb34bbaebafa
++100003b1b3a5fbb42bb85bb08b96bbb56398dbb823b283907bb03ba6db9003b29badd
++08001bb1e3b43ba1238fdb9e93aab39873ad9ba01ba8a3aa839b4ba83ba483a8a3aa9
++000003aecbb9b3a853b82ba8f38813af4bb5ebb1abaa838ce3b583b6e3984bb21bad3
++00000bb733b0fba9abb94bb97bb41bad3bb8439efba493b02bab8bb10bb16ba413aa3
++00000bb1cbb493a3cbb0fbb00b984bb83bad4ba7ebabbbabcba693abb39e3390cba8e
++000003b463a8c3a8fbb5dbab3b7bc3b7fbac3bb1c39c3b859baa13b2839a5baba3a3d
++00000b779395abb8e3a383a8e3ababb253b243a67ba433a703a673b183b0dba9aba32
++00000b9fbbaad3969badcb91dbb33b8b0ba89bb7c39e53addba8d3a033b3dbab1baea
++10000bb1aba90b9d9ba2b3a9abb75bb6c3b53bb11b6e5ba8839ad3b1f3aef3adfbb2e
 +090013b803b803b803b803b803b803b803b803b803b803b803b803b803b803b803b80
 +000003b803b803b803b803b803b803b803b803b803b803b803b803b803b803b803b80
 +000003b803b803b803b803b803b803b803b803b803b803b803b803b803b803b803b80
@@ -450,14 +495,14 @@ index 0000000..95d5408
 +00000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
 +00000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
 +10000bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00bc00
-+0d0018cd70e250bd30dc10d458cd98d898dba8dbd8d480d610d588cf50d9a8dd50df6
-+000008bd90d888d0b8bf70db80b908d920ab08de28e008c558c038d8d0d3f0c1f8d06
-+000008d128da90d0a8d438c948dba8d7d8adc8d850e020b808c6d8d2a8d9a0bf20d0d
-+000008cde8d950bca097d8dee0d080d9e0d988d110de38c7e8daf8c5b0d930dc88d6f
-+000000d648d1b8cc58d458d468d828df50c9089ad0d418d2c8e130c070d4d0de68c67
-+000008d298d6a0b700d4c0dc08d9a0d7a8ccb0d388d510d700dc80c9f0d410b880d40
-+000008c7a8db28d170c4f0cbd8ca68ce88d050d658de68d5f8d9b0a910c450d1e0d5a
-+100000d3d0d1d09f50d4d8b910d328d968dce8b478d858c9a8cb90d410d958db88d43
++0d001ba573ba539533b413ac5ba59bb09bb3abb3dbac83ae13ad8ba753b1abb553b76
++00000b9593b08ba8bb9773b383910bb123830bb62bb80b9d5b983bb0d3abf399fba86
++00000ba92bb293a8abac3ba14bb3abafdb85cbb053b823900b9edbaaabb1a39723a8d
++00000ba5ebb15394a36fdbb6e3a883b1e3b18ba913b63b9febb2fb9db3b133b48baef
++000003ae4ba9bba45bac5bac6bb02bb753a10b72d3ac1baacbb9339873acd3b66b9e7
++00000baa9baea38f03acc3b40bb1a3afaba4b3ab8bad13af03b483a1f3ac139083ac0
++00000b9fabb32ba9739cf3a3dba26ba68ba853ae5bb66badfbb1b381139c53a9e3ada
++100003abd3a9d37753acdb9113ab2bb16bb4eb8c7bb05ba1aba393ac13b15bb38bac3
 +0e001bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80
 +00000bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80
 +00000bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80bb80
@@ -498,19 +543,27 @@ index 0000000..95d5408
 +0000037953934b7ad3905b7f838fe37b9b719b88537deb808b7f3b884b72fb69338ab
 +0000037aa37fa38ad385db87f38313849391b3884359a371e38c13851b8a4b8963758
 +10000b726389eb806b6e1372639123751387a38903816b85fb66db8f837e938573881
-+000023840384038403840384038403840384038403840384038403840384038403840
-+000003840384038403840384038403840384038403840384038403840384038403840
-+000003840384038403840384038403840384038403840384038403840384038403840
-+000003840384038403840384038403840384038403840384038403840384038403840
++00002b9e83a0cb920398038e0b780378038a038c00000b9a039d0b96039a0ba043a1c
++0000039a8b970b9b839e83990b9403988b930b97039a8b90039603950b8e038003880
++00000b94039903a00b9d0384038403960b900b8a03930b880392039a8b970b98039b0
++0000039d8b9a83990b940b9503998b98039b0378038a03990b9403900b8003980b920
++000003a40ba2839e8b9b838e0b780b96039a038c000003a44ba2c3900b8003a18ba00
++0000038a03780b9f83a143a18ba00b910397039b8b98839c0b990b8003900b8a03930
++0000039a8b970b8a039303a0cb9e83930b8a0384038403998b9503950b8e0b96039a0
++10000b8003900b8a039303900b800b9a039d0b98839b838403840b8a0393039e8b9b8
++0000239e8ba0c3920b980b8e03780b780b8a0b8c0000039a0b9d03960b9a03a04ba1c
++00000b9a8397039b8b9e8b9903940b98839303970b9a83900b960b95038e0b800b880
++000003940b990ba0039d0b840b840b960390038a0b9303880b920b9a839703980b9b0
++00000b9d839a8b99039403950b9983980b9b0b780b8a0b9903940b9003800b9803920
++00000ba403a28b9e839b8b8e037803960b9a0b8c00000ba443a2cb9003800ba183a00
++00000b8a0b78039f8ba14ba183a003910b970b9b83988b9c039903800b90038a0b930
++00000b9a8397038a0b930ba0c39e8b93038a0b840b840b9983950b95038e03960b9a0
++100003800b90038a0b930b900380039a0b9d03988b9b8b840b84038a0b930b9e839b8
++000020000000000000000000000000000ae8000000000000000000000b27fb67fba7f
 +000000000000000000000000000000000000000000000000000000000000000000000
 +000000000000000000000000000000000000000000000000000000000000000000000
 +000000000000000000000000000000000000000000000000000000000000000000000
-+100000000000000000000000000000000000000000000000000000000000000000000
-+000020000000000000000000000000000000000000000000000000000000000003a80
-+000000000000000000000000000000000000000000000000000000000000000000000
-+000000000000000000000000000000000000000000000000000000000000000000000
-+000000000000000000000000000000000000000000000000000000000000000000000
-+000000000000000000000000000000000000000000000000000000000327f367f3a7f
++000000000000000000000000000000000ae8000000000000000000000b27fb67fba7f
 +000000000000000000000000000000000000000000000000000000000000000000000
 +000000000000000000000000000000000000000000000000000000000000000000000
 +100000000000000000000000000000000000000000000000000000000000000000000
@@ -541,40 +594,44 @@ index 0000000..95d5408
 +F00000000000000000000000000000000000000000000000000000000000000000000
 diff --git a/tests/cases/saturate.out.hex b/tests/cases/saturate.out.hex
 new file mode 100644
-index 0000000..fc1f5de
+index 0000000..d1f9a8a
 --- /dev/null
 +++ b/tests/cases/saturate.out.hex
-@@ -0,0 +1,33 @@
-+07fc00000ceb51850ff7fffff7f7fffff
-+0cf823824ff7fffff7f7fffff7fc00000
-+0ff7fffff7f7fffff7f400000d01e8e5a
-+07f7fffffff400000cf955ac4ff7fffff
-+07f7fffffcf88a653ff7ffffe7f7ffffe
-+04feb0319ff7ffffe7f7ffffeff7fffff
-+0ff7ffffe7f7ffffe7efffffed00f64d5
-+07f7ffffefefffffecee50869ff7ffffe
-+07fc00000d088b2e3ff7fffff7f7fffff
-+04f5500ecff7fffff7f7fffff7fc00000
-+0ff7fffff7f7fffff7f3034a8d0753d3b
-+07f7fffffff3034a8d11895f4ff7fffff
-+07fc000004f1ddeb07fc000007fc00000
-+04f1a26307fc000007fc000007fc00000
-+07fc000007fc000007f400000d075e500
-+07fc00000ff400000cf9e52487fc00000
-+07fc000004fc44184ff7fffff7f7fffff
-+05082ee46ff7fffff7f7fffff7fc00000
-+0ff7fffff7f7fffff7effffff50833432
-+07f7ffffffeffffff50da2260ff7fffff
-+07fc000004fc2f04cff7fffff7f7fffff
-+050ac3aacff7fffff7f7fffff7fc00000
-+0ff7fffff7f7fffff7f0000004ff03f00
-+07f7fffffff00000050f903baff7fffff
-+07fc00000cfd773697f7fffffff7fffff
-+0d005a0367f7fffffff7fffff7fc00000
-+07f7fffffff7fffffff0a442050128466
-+0ff7fffff7f0a44204fc3f39a7f7fffff
-+07fc00000d008fb007fc000007fc00000
-+0508beba07fc000007fc000007fc00000
-+07fc000007fc000007f4000004faf0e00
-+17fc00000ff4000004fc3b4007fc00000
+@@ -0,0 +1,37 @@
++07fc00000fc351850ff7fffff7f7fffff
++0fd023824ff7fffff7f7fffff7fc00000
++0ff7fffff7f7fffff7f400000fd9e8e5a
++07f7fffffff400000fd155ac4ff7fffff
++07f7ffffffd08a653ff7ffffe7f7ffffe
++07d6b0319ff7ffffe7f7ffffeff7fffff
++0ff7ffffe7f7ffffe7efffffefd8f64d5
++07f7ffffefefffffefc650869ff7ffffe
++07fc00000fe08b2e3ff7fffff7f7fffff
++07cd500ecff7fffff7f7fffff7fc00000
++0ff7fffff7f7fffff7f3034a8fdf53d3b
++07f7fffffff3034a8fe9895f4ff7fffff
++07fc000007f7fffff7fc000007fc00000
++07f7fffff7fc000007fc000007fc00000
++07fc000007fc000007f7fffff7f7fffff
++07fc00000ff7fffff7f7fffff7fc00000
++07fc00000ff7fffff7fc000007fc00000
++0ff7fffff7fc000007fc000007fc00000
++07fc000007fc00000ff7fffffff7fffff
++07fc000007f7fffffff7fffff7fc00000
++0ff7ffffffd3f86347f7fffffff7fffff
++0fe02250a7f7fffffff7fffff7f7fffff
++07f7fffffff7ffffffefffffffe03243b
++0ff7fffff7efffffffe5858cd7f7fffff
++07fc000007d42f04cff7fffff7f7fffff
++07e2c3aacff7fffff7f7fffff7fc00000
++0ff7fffff7f7fffff7f0000007d703f00
++07f7fffffff0000007e7903baff7fffff
++07fc00000fd5773697f7fffffff7fffff
++0fd85a0367f7fffffff7fffff7fc00000
++07f7fffffff7fffffff0a44207d928466
++0ff7fffff7f0a44207d43f39a7f7fffff
++07fc00000fd88fb007fc000007fc00000
++07e0beba07fc000007fc000007fc00000
++07fc000007fc000007f4000007d2f0e00
++17fc00000ff4000007d43b4007fc00000
 +F00000000000000000000000000000000
