@@ -474,3 +474,14 @@ eco-own: eco-src
 	$(MAKE) -j 3 VARIANT=eco LEVEL=malva_attn view-check
 	$(MAKE) eco-reset-sim
 	$(MAKE) eco-bench
+
+# worst setup and hold through the ECO's new cells, at SS and FF
+ECO_PATHS_CELLS = u_collector.u_saturate.*
+.PHONY: eco-paths
+eco-paths:
+	for corner in ss ff; do \
+	  env LEVEL=malva_attn BUILD_DIR=$(ECO_BUILD) CHECK_DIR=build/checks/malva_attn_eco ECO_PATHS_CORNER=$$corner \
+	    ECO_PATHS_CELLS='$(ECO_PATHS_CELLS)' sta -no_splash -exit scripts/eco_paths.tcl \
+	    > $(ECO_BUILD)/eco_paths_$$corner.log 2>&1 || { tail -3 $(ECO_BUILD)/eco_paths_$$corner.log; exit 1; }; \
+	  grep -E '^(eco paths|worst slack|Startpoint|Endpoint)|slack \(' $(ECO_BUILD)/eco_paths_$$corner.log; \
+	done

@@ -265,3 +265,65 @@ score channels (256 bits each in 30.8 and 31.9 um), the area and outline (62.1%,
      - low
      - The plan gives 187.488 and 82.944 um and the last read bit as the farthest pin.
      - plan
+
+Release 1.3 review
+------------------
+
+The patch of release 1.3 (``eco/saturate.patch``) was reviewed from the requirements, the
+plan and the patch alone, for the rule on every FP32 class, hazards at the output skid,
+back-pressure, reset, scan and the east output budget. The rule, the skid, back-pressure,
+reset, the output path and the model were found sound, with the evidence given in the
+release 1.3 record. The rows below are the points that needed an answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - Query rows 2, 7, 8, 9, 13 and 14 of the ``saturate`` case never received an
+       infinity, and rows 3 and 4 only one sign. A netlist whose saturation is missing
+       in one of those lanes passed the case, since RTL mutants change every lane of the
+       generate loop at once.
+     - medium
+     - The case gives every row both infinities from the last add (a fitted key and its
+       negative, the exact-maximum key rebuilt, random rows at a spread of 2^-9). Each of
+       the 16 one-lane mutants now fails ``arith_holds``.
+     - ``arith_holds`` (phase ``saturate``); the ECO netlist's proofs against the patched
+       RTL (``equiv``, ``equiv-final``)
+   * - 28
+     - The routed score register feeds the next flop's scan input from the same output.
+       An ECO that moved that load onto the saturated net would corrupt shift data.
+     - high
+     - The ECO moves only the loads beside the scan chain (scan inputs and the buffers
+       that feed only scan inputs stay on the register's output), and the stage stops if
+       a register has no other load.
+     - scan shift through all 40 chains of the ECO'd top; the sign-off's ``equiv`` with
+       ``scan_en`` at 0
+   * - 29
+     - The beat select into the output register is close to critical at SS, and the new
+       logic lies on register-to-register paths into the skid.
+     - medium
+     - The saturation sits on the score register's outputs, whose data reach the beat
+       multiplexer ahead of the select. Its last gate takes the infinity test in three
+       parts as an AND-OR-invert, with the test built three times a lane.
+     - ``slack``; ``make eco-paths`` (worst path through the new cells)
+   * - 30
+     - Four saturators on the pushed beat would give the same port behaviour for a
+       quarter of the cells.
+     - low
+     - Kept at sixteen. The pushed beat has no net of its own in the routed netlist,
+       where synthesis merged the beat and skid multiplexers. Trials at the output
+       register's data input, behind both, missed setup by 83 to 194 ps on global routes,
+       since each lane's 32 output flops stand over some 90 um of the east edge.
+     - release 1.3 record (ECO trials)
+   * - 31
+     - The sign-off runs ``arith_holds`` at one seed, where ``backpressure`` has two.
+     - low
+     - Open. The twelve runs that the sign-off allows are taken, and the random ready
+       pattern of the ``saturate`` phase is fixed by that seed.
+     - open (README)

@@ -207,3 +207,25 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 [[fault]]
 patch = "tests/faults/eco_saturate_fraction.patch"
 fails = "bench"
+
+# the ECO adds the saturation's cells and nothing else: no start cell moves, goes or
+# changes size (fill is not counted)
+[[goal]]
+figure = "cells_added"
+min = 1024
+max = 1024
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
