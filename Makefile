@@ -485,3 +485,10 @@ eco-paths:
 	    > $(ECO_BUILD)/eco_paths_$$corner.log 2>&1 || { tail -3 $(ECO_BUILD)/eco_paths_$$corner.log; exit 1; }; \
 	  grep -E '^(eco paths|worst slack|Startpoint|Endpoint)|slack \(' $(ECO_BUILD)/eco_paths_$$corner.log; \
 	done
+
+# the east edge of the ECO'd top around the new cells, each drawn as a white box
+ECO_CROP_BOX ?= 470 10 552.96 95
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.gds
+	env GDS=$< PNG=$(ECO_BUILD)/eco_cells.png MARKS=$(ECO_BUILD)/eco_cells.txt BOX="$(ECO_CROP_BOX)" WIDTH=700 \
+	  klayout -zz -r scripts/picture.py > $(ECO_BUILD)/eco_picture.log 2>&1 || { tail -5 $(ECO_BUILD)/eco_picture.log; exit 1; }

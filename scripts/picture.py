@@ -40,8 +40,28 @@ outline.dither_pattern = 1
 outline.width = 2
 view.insert_layer(view.end_layers(), outline)
 
-# picture of the die alone, as wide as asked
+# cells to mark (lines of name, cell, x and y in um), drawn as filled boxes over the rest
+marks = os.environ.get("MARKS")
+if marks:
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+    marked = layout.layer(900, 0)
+    for line in open(marks):
+        name, cell_name, x, y = line.split()
+        cell = layout.cell(cell_name)
+        size = cell.dbbox() if cell else pya.DBox(0, 0, 0.2, 0.27)
+        top.shapes(marked).insert(pya.DBox(float(x), float(y), float(x) + size.width(), float(y) + size.height()))
+    mark = pya.LayerPropertiesNode()
+    mark.source = "900/0@1"
+    mark.fill_color = 0xffffff
+    mark.frame_color = 0xffffff
+    mark.dither_pattern = 0
+    view.insert_layer(view.end_layers(), mark)
+
+# picture of the die, or of a box of it given as x0 y0 x1 y1 in um, as wide as asked
 die = view.active_cellview().layout().top_cell().dbbox()
+if os.environ.get("BOX"):
+    die = pya.DBox(*[float(value) for value in os.environ["BOX"].split()])
 height = round(width * die.height() / die.width())
 view.save_image_with_options(png_path, width, height, 0, 0, 0, die, False)
 print(f"{png_path}: {width} x {height} px")
