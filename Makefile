@@ -44,6 +44,7 @@ export ECO_START
 # top. Flattened, synthesis filled the RTL's don't-care reads past the end of the output
 # skid's entries otherwise than release 1.2 did, in the fraction bits of the output register.
 SYNTH_KEEP = malva_score_saturate
+HANDOFF = build/handoff/malva_attn_eco
 endif
 export VIEW_MARGINS
 
