@@ -473,6 +473,8 @@ eco-own: eco-src
 	$(MAKE) VARIANT=eco LEVEL=malva_attn scan-sim
 	$(MAKE) VARIANT=eco LEVEL=malva_attn flat-timing
 	$(MAKE) -j 3 VARIANT=eco LEVEL=malva_attn view-check
+	$(MAKE) -j 3 LEVEL=malva_tile view-check TOP_BUILD=$(ECO_BUILD) TOP_CHECKS=build/checks/malva_attn_eco \
+	  VIEW_CHECK_NAME=malva_tile_in_eco
 	$(MAKE) eco-reset-sim
 	$(MAKE) eco-bench
 
