@@ -66,7 +66,7 @@ EQUIV_FINAL_LIBS = $(abspath $(SYNTH_LIBS))
 # at once, the search found no relation between the registers in 40 minutes.
 EQUIV_FINAL_GOLDEN = $(if $(filter malva_attn,$(LEVEL)),gold.v,ref.v)
 EQUIV_FINAL_HINTS = $(if $(filter malva_attn,$(LEVEL)),,echo "hints: ['in/synth_stages']";)
-equiv-final: scan-netlist
+equiv-final: scan-netlist $(BUILD)/synth.v
 	rm -rf $(EQUIV_FINAL_DIR)
 	mkdir -p $(EQUIV_FINAL_DIR)/in
 	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) $(EQUIV_BOXES) --remove-port scan_out \
