@@ -74,8 +74,8 @@ operation. The timer leaves out path exceptions with ``-to`` when it writes a vi
 the top's views keep the setup of ``scan_out`` that the func constraints exclude, and may
 be tighter than the constraints there.
 
-Every setup constraint of an input of the top's views carries 5 ps and every hold
-constraint 7 ps over what the timer wrote. The view check (``make LEVEL=NAME view-check``,
+In release 1.2 every setup constraint of an input of the top's views carries 5 ps and
+every hold constraint 7 ps over what the timer wrote. The view check (``make LEVEL=NAME view-check``,
 ``scripts/view_check.tcl``) times each level's boundary through its views and flat on the
 same layout and parasitics, at SS, TT and FF, one corner a session: the tile's views
 inside the top, by class of the tile's pins, and the top's views inside a wrapper
@@ -85,8 +85,11 @@ register latency. A view may not read any class better than flat timing by more 
 2 ps, the interpolation error of its tables. On the release 1.1 views the top read
 ``m_axis_tready`` up to 4.8 ps better for setup and ``scan_in`` up to 6.9 ps better for
 hold, where an 18 fF input wire meets the chip's driver, and the margins cover that. The
-top's views are therefore up to about 7 ps pessimistic on its inputs, and the tile's
-views read within 2.5 ps of flat timing (``runs/release_1_2.rst``).
+release 1.2 views are therefore up to about 7 ps pessimistic on the top's inputs
+(``runs/release_1_2.rst``). The release 1.3 views of the top (``views/release_1_3``) put
+the 5 ps only on ``m_axis_tready`` setup and the 7 ps only on ``scan_in`` hold, and read
+every class within 2.3 ps of flat timing. The tile's views read within 2.5 ps of flat
+timing, inside either top (``runs/release_1_3.rst``).
 
 Flat timing (``make LEVEL=malva_attn flat-timing``, and the flat side of the view check)
 reads each tile copy's extraction under its instance path and the top's extraction with

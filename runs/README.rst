@@ -394,3 +394,91 @@ are in the files named in the last column.
      - -
      - efcc0fc
      - ``release_1_2.rst``
+   * - eco-trial
+     - top
+     - the ECO stage on global routes from release 1.2's top: the saturation at the output register's data input (four trials) and on the collector's score register
+     - -194 to -83 at the output register; +16 at the score register
+     - -
+     - +7.9 (estimate)
+     - 0
+     - -
+     - -
+     - 8074202 to 7cc1351
+     - ``release_1_3.rst``
+   * - so-eco-1
+     - top (ECO)
+     - whole sign-off of the ECO'd top: FAIL on ``equiv`` (flattened resynthesis), ``frozen`` (an ``except`` that matched nothing), ``power`` and ``ir`` (workload name); 28 passed
+     - +39.4
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0 (314 of 1,568 windows)
+     - 11,120 (62.18%)
+     - 7e34833
+     - ``release_1_3.rst``
+   * - so-eco-2
+     - top (ECO)
+     - whole sign-off of the ECO'd top with ``--record``: PASS, 32 passed; 1,024 cells added, none moved, removed or resized
+     - +39.4
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0 (314 of 1,568 windows)
+     - 11,120 (62.18%)
+     - 65ff2c7
+     - ``release_1_3.rst``
+   * - eco-own
+     - top (ECO)
+     - ``make eco-own``: scan shift 40 of 40, flat timing, view checks of the top (+0.35 ps at most) and of the tile inside it (+0.41 ps), reset simulation, testbench on both netlists (new case fails on release 1.2's)
+     - flat +16.1
+     - 0
+     - flat +7.4 at FF, +21.0 at SS
+     - -
+     - -
+     - -
+     - 65ff2c7
+     - ``release_1_3.rst``
+   * - drc-eco-2, drc-eco-3
+     - top (ECO)
+     - further DRC draws of the ECO'd GDS (``--only drc --seed 2``, ``--seed 3``): PASS; with the default draw 56 of the 113 windows that the ECO changed
+     - -
+     - -
+     - -
+     - -
+     - 0 (314 of 1,568 windows each)
+     - -
+     - 65ff2c7
+     - ``release_1_3.rst``
+   * - handoff-eco
+     - top (ECO)
+     - ``make VARIANT=eco LEVEL=malva_attn handoff``: hand-off timing PASS in both modes at SS and FF, view check PASS; LEF equal to release 1.2's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1f070dd
+     - ``release_1_3.rst``
+   * - ci-5
+     - both, ECO
+     - ``.ci/run`` in a clean clone with an empty home folder: PASS in 1,002 s, five proofs EQUIVALENT (the ECO'd top's two among them)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eff95e5
+     - ``release_1_3.rst``
+   * - clean-5
+     - tile, top (ECO)
+     - clean checkout: both levels of release 1.2 rebuilt byte for byte as clean-4, the ECO'd top as so-eco-2; tile and ECO'd top PASS with ``--release``, ``make eco-own`` and ``make targets-eco`` CLEAN5ROW
+     - tile +21.9, top +39.4; flat +16.1
+     - 0
+     - tile +8.3, top +5.4 at FF; flat +7.4 at FF
+     - 0
+     - 0 (tile 36 of 88, top 314 of 1,568 windows)
+     - 4,998 (67.99%), 11,120 (62.18%)
+     - eff95e5
+     - ``release_1_3.rst``
