@@ -473,7 +473,7 @@ are in the files named in the last column.
      - ``release_1_3.rst``
    * - clean-5
      - tile, top (ECO)
-     - clean checkout: both levels of release 1.2 rebuilt byte for byte as clean-4, the ECO'd top as so-eco-2; tile and ECO'd top PASS with ``--release``, ``make eco-own`` and ``make targets-eco`` CLEAN5ROW
+     - clean checkout: both levels of release 1.2 rebuilt byte for byte as clean-4, the ECO'd top as so-eco-2; tile PASS with ``--release``; the ECO'd top's run, started beside the tile's, FAIL on ``levels`` and ``record`` (no tile verdict or power yet); ``make eco-own`` and ``make targets-eco`` (12 of 12) pass
      - tile +21.9, top +39.4; flat +16.1
      - 0
      - tile +8.3, top +5.4 at FF; flat +7.4 at FF

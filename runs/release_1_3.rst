@@ -348,7 +348,17 @@ and ``make targets-eco``. Release 1.2's top, rebuilt to the same bytes, was sign
 with ``--release`` in clean-4. Results::
 
     SIGNOFF PASS malva_tile: 30 passed; not applicable: frozen, macros, antenna, levels
-    CLEAN5ECO
+    SIGNOFF FAIL malva_attn-eco (not signed off): 31 passed; failed: levels, record; not applicable: antenna
+
+To fit the time, the ECO'd top's run was started beside the tile's, and so found no
+verdict and no power of the tile: ``levels`` failed (``fail malva_tile: no run of its own
+has judged this GDS``) and ``record`` on ``power_mw`` (148.07 mW against the recorded
+324.1 mW, the tiles' share missing; the IR drop read 1.16%). ``make signoff`` runs the
+tile's sign-off first for this reason. The ECO'd top's run was then repeated in clean-5
+with the tile's verdict in place (clean-5b), at 15 jobs; its result is in the run table. ``make eco-own`` passed in clean-5
+(scan shift 40 of 40, flat setup +16.1 ps, flat hold +21.0 ps at SS and +7.4 ps at FF,
+skew 83.1 and 44.6 ps, view checks +0.35 and +0.41 ps at most, reset simulation, eco
+bench), and ``make targets-eco`` passed 12 of 12.
 
 ci-5 (``.ci/run``, commit eff95e5, empty home folder) passed in 1,002 s, 17 minutes,
 with the ECO's function checks beside the flows, while a DRC draw of the ECO'd top
