@@ -482,3 +482,14 @@ are in the files named in the last column.
      - 4,998 (67.99%), 11,120 (62.18%)
      - eff95e5
      - ``release_1_3.rst``
+   * - clean-5b
+     - top (ECO)
+     - the ECO'd top's sign-off with ``--release`` again in clean-5, after the tile's: PASS, 33 passed (lock, levels and record among them)
+     - +39.4
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0 (314 of 1,568 windows)
+     - 11,120 (62.18%)
+     - eff95e5
+     - ``release_1_3.rst``

@@ -355,7 +355,8 @@ verdict and no power of the tile: ``levels`` failed (``fail malva_tile: no run o
 has judged this GDS``) and ``record`` on ``power_mw`` (148.07 mW against the recorded
 324.1 mW, the tiles' share missing; the IR drop read 1.16%). ``make signoff`` runs the
 tile's sign-off first for this reason. The ECO'd top's run was then repeated in clean-5
-with the tile's verdict in place (clean-5b), at 15 jobs; its result is in the run table. ``make eco-own`` passed in clean-5
+with the tile's verdict in place (clean-5b), at 15 jobs: ``SIGNOFF PASS malva_attn-eco: 33
+passed; not applicable: antenna``, the lock, levels and record checks among them. ``make eco-own`` passed in clean-5
 (scan shift 40 of 40, flat setup +16.1 ps, flat hold +21.0 ps at SS and +7.4 ps at FF,
 skew 83.1 and 44.6 ps, view checks +0.35 and +0.41 ps at most, reset simulation, eco
 bench), and ``make targets-eco`` passed 12 of 12.
