@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
+import json
 import math
 import os
 import pathlib
@@ -9,6 +11,9 @@ import sys
 
 # the sign-off's DRC windows: the die cut into squares of about 10 um
 WINDOW_UM = 10.0
+# routing layers of the kit's GDS (M2 to M9, V1 to V8), and how far their shapes may reach past a window
+ROUTING_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
+HALO_UM = 1.0
 
 
 def read_sizes(lef_dirs):
@@ -83,6 +88,37 @@ def route_points(text, units):
     return segments
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def draw_faults(folder, wanted):
+    """Why a sign-off DRC folder can't count as a clean draw of the ECO'd top (empty: it counts)."""
+    report_path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
+    try:
+        with open(report_path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        return [f"no readable report ({error})"]
+    faults = []
+    drc = report.get("checks", {}).get("drc")
+    if not drc:
+        faults.append("the report has no drc check")
+    elif drc.get("status") != "pass":
+        faults.append(f"drc status is {drc.get('status')!r}")
+    inputs = report.get("inputs", {})
+    for kind, digest in wanted.items():
+        if not any(name.endswith(f"final.{kind}") and value == digest for name, value in inputs.items()):
+            faults.append(f"the report's inputs hold no final.{kind} equal to the one given")
+    if not glob.glob(os.path.join(folder, "window*.gds")):
+        faults.append("no window GDS files")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="DRC windows that an ECO changed, and the sign-off draws that checked them.")
@@ -90,6 +126,7 @@ def main():
     parser.add_argument("--final", required=True, help="final DEF after the ECO")
     parser.add_argument("--lef", nargs="+", required=True, help="folders of the cell LEFs")
     parser.add_argument("--draws", nargs="*", default=[], help="sign-off DRC folders (drc/ of each run)")
+    parser.add_argument("--gds", help="the ECO'd top's GDS that every draw must have checked (needed with --draws)")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -142,21 +179,67 @@ def main():
                 for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
                     mark(box_windows(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), "wire")
 
-    # windows that each draw checked, by the middle of its cell layers
+    # a draw counts only where its run's report shows the DRC check passed on this GDS and DEF
+    if args.draws:
+        if not args.gds:
+            print("eco windows: --draws needs --gds")
+            return 1
+        wanted = {"gds": sha256(args.gds), "def": sha256(args.final)}
+        bad = [f"{folder}: {why}" for folder in args.draws for why in draw_faults(folder, wanted)]
+        if bad:
+            for line in bad:
+                print(f"eco windows: draw not counted, {line}")
+            return 1
+
+    # windows that each draw checked
+    # A window's GDS holds every cell that reaches into it whole, and every wire and via that
+    # touches it grown by about 0.6 um. So the window is the grid square that every shape of
+    # the routing layers (M2 and up, V1 and up) reaches to within HALO_UM; it must be one alone.
     drawn = {}
     if args.draws:
         import klayout.db as db
         for folder in args.draws:
-            for path in glob.glob(os.path.join(folder, "window*.gds")):
+            seen = set()
+            for path in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
                 layout = db.Layout()
                 layout.read(path)
-                region = db.Region(layout.top_cell().begin_shapes_rec(layout.find_layer(1, 0)))
-                box = region.bbox().to_dtype(layout.dbu)
-                key = window((box.left + box.right) / 2, (box.bottom + box.top) / 2)
+                top = layout.top_cell()
+                left_edges, right_edges, bottom_edges, top_edges = [], [], [], []
+                for index in layout.layer_indexes():
+                    if layout.get_info(index).layer not in ROUTING_LAYERS:
+                        continue
+                    box = top.dbbox_per_layer(index)
+                    if box.empty():
+                        continue
+                    for shape in top.shapes(index).each():
+                        edges = shape.dbbox()
+                        left_edges.append(edges.left)
+                        right_edges.append(edges.right)
+                        bottom_edges.append(edges.bottom)
+                        top_edges.append(edges.top)
+                if not left_edges:
+                    print(f"eco windows: {path} has no routing shapes to place it by")
+                    return 1
+                column_fits = [column for column in range(columns)
+                               if column * pitch[0] - HALO_UM <= min(right_edges)
+                               and max(left_edges) <= (column + 1) * pitch[0] + HALO_UM]
+                row_fits = [row for row in range(rows)
+                            if row * pitch[1] - HALO_UM <= min(top_edges)
+                            and max(bottom_edges) <= (row + 1) * pitch[1] + HALO_UM]
+                if len(column_fits) != 1 or len(row_fits) != 1:
+                    print(f"eco windows: {path} fits columns {column_fits} and rows {row_fits}, not one window")
+                    return 1
+                key = (column_fits[0], row_fits[0])
+                if key in seen:
+                    print(f"eco windows: {path} falls on window {key} a second time in {folder}")
+                    return 1
+                seen.add(key)
                 drawn.setdefault(key, []).append(folder)
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w") as out:
+        out.write(f"# generated by scripts/eco_windows.py from {args.start} and {args.final}"
+                  f"{' and the DRC folders ' + ', '.join(args.draws) if args.draws else ''}\n")
         out.write("column\trow\tx_um\ty_um\tchanges\tdrawn_by\n")
         for key in sorted(changed):
             left = key[0] * pitch[0]
