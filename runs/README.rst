@@ -449,6 +449,17 @@ are in the files named in the last column.
      - -
      - 65ff2c7
      - ``release_1_3.rst``
+   * - drc-eco-N
+     - top (ECO)
+     - 15 further DRC draws of the ECO'd GDS (``--only drc --seed N``, seeds 4, 5, 7, 9, 11, 17, 18, 25, 29, 37, 39, 46, 51, 73 and 78, each with its own ``--out``), chosen by the windows that probes of seeds 4 to 84 cut: all PASS; with the three earlier draws 113 of the 113 windows that the ECO changed
+     - -
+     - -
+     - -
+     - -
+     - 0 (314 of 1,568 windows each)
+     - -
+     - 0930c2e
+     - ``release_1_3.rst``
    * - handoff-eco
      - top (ECO)
      - ``make VARIANT=eco LEVEL=malva_attn handoff``: hand-off timing PASS in both modes at SS and FF, view check PASS; LEF equal to release 1.2's
@@ -492,4 +503,15 @@ are in the files named in the last column.
      - 0 (314 of 1,568 windows)
      - 11,120 (62.18%)
      - eff95e5
+     - ``release_1_3.rst``
+   * - clean-6
+     - tile, top, top (ECO)
+     - clean checkout, empty build and home folders: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, rc 0 in 6,176 s; SIGNOFF PASS for the tile (30 passed), release 1.2's top (32) and the ECO'd top (33); own checks of both tops and targets 12 of 12 twice; final DEF, GDS and SPEF byte for byte as the work area's
+     - tile +21.9, top +38.6, ECO +39.4; flat +16.1
+     - 0
+     - tile +8.3, top +6.3, ECO +5.4 at FF; flat +7.4 at FF
+     - 0
+     - 0 (tile 36 of 88, tops 314 of 1,568 windows)
+     - 4,998 (67.99%), 10,989 (62.10%), ECO 11,120 (62.18%)
+     - 0930c2e
      - ``release_1_3.rst``

@@ -22,12 +22,17 @@ runs are:
   simulation and the testbench on both netlists.
 * drc-eco-2 and drc-eco-3: further DRC draws of the ECO'd top (``--only drc --seed 2``
   and ``--seed 3``, each with its own ``--out``) at commit 65ff2c7. PASS.
+* drc-eco-4 and on: further draws chosen by their windows (section 6), in the work area,
+  whose databases are those of commit 0930c2e (clean-6 rebuilt them byte for byte). PASS.
 * handoff-eco: ``make VARIANT=eco LEVEL=malva_attn handoff`` at commit 1f070dd.
 * ci-5: ``.ci/run`` in a clean clone of commit eff95e5 with an empty home folder. PASS in
   1,002 s.
 * clean-5: in a clean clone of commit eff95e5 with empty build and home folders, the
   flows of both levels and ``make eco``, then the sign-off of the tile and of the ECO'd
   top with ``--release``, ``make eco-own`` and ``make targets-eco`` (section 9).
+* clean-6: in a clean clone of commit 0930c2e (the design files of eff95e5; the later
+  commits changed documents only) with empty build and home folders, the whole
+  ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` (section 9).
 
 1. The change and where it sits
 -------------------------------
@@ -275,21 +280,74 @@ simulation passes on the patched RTL (1,914 cycles after reset, 144 beats).
 The sign-off draws 314 of the top's 1,568 windows (about 9.9 um square) for each run.
 ``scripts/eco_windows.py`` names the windows that the ECO changed, from the cells added
 or removed and the wires that differ between release 1.2's final DEF and the ECO'd one,
-and the windows that each draw checked, by the middle of each window's cell layers. It
-wrote ``runs/release_1_3_drc_windows.tsv``::
+and the windows that each draw checked. A window's GDS holds every cell that reaches into
+it whole and every wire and via that touches it grown by about 0.6 um, so the script puts
+each window on the one grid square that every shape of the routing layers (M2 to M9, V1
+to V8) reaches to within 1 um. It stops where a window fits no square or more than one,
+where two windows of one draw fall on the same square, and where a draw's report does not
+show ``drc`` passed on the ECO'd final GDS and DEF (their SHA-256 among the report's
+inputs). Given release 1.2's GDS in place of the ECO'd one, and a folder without a
+report, it stopped on both. Its first version placed a window by the middle of
+its cell layers: on the three first draws it named the same changed windows, but
+elsewhere on the die it put windows whose cells reach far out of them, or that hold few
+cells, on a neighbour.
 
-    eco windows: 113 of 1568 windows (9.874 x 9.874 um) changed; 1867 nets rerouted or new; 56 drawn by 3 draws
+The draws are far from independent fifths: 146 windows were in each of the three first
+draws, where independent fifths would share about 13, so each new seed adds fewer of the
+changed windows. The seeds were therefore chosen by their windows. Probes of seeds 4 to
+84 (``signoff run signoff/malva_attn_eco.toml --only drc --seed N -j 1`` with an ``--out``
+of their own) were stopped once the windows were cut, about four minutes in and before
+any window was checked, and their windows read by the same rule (the first 25 probes by
+the first version). A probe is no draw and counts for nothing here. Seed 2 probed gave
+the same 314 windows as its draw, so a seed's windows repeat. The seeds whose windows held
+the most changed windows not yet drawn were then run to the end, each with its own
+``--out`` (``build/drc-eco-N``), at two to six jobs beside each other and beside clean-6::
+
+    seed  folder              jobs  drc   violations  seconds
+    4     build/drc-eco-4     2     PASS  0           4,399
+    5     build/drc-eco-5     5     PASS  0           1,867
+    7     build/drc-eco-7     2     PASS  0           4,523
+    9     build/drc-eco-9     6     PASS  0           1,914
+    11    build/drc-eco-11    4     PASS  0           2,468
+    17    build/drc-eco-17    6     PASS  0           1,582
+    18    build/drc-eco-18    6     PASS  0           1,780
+    25    build/drc-eco-25    6     PASS  0           1,566
+    29    build/drc-eco-29    5     PASS  0           1,848
+    37    build/drc-eco-37    5     PASS  0           2,299
+    39    build/drc-eco-39    10    PASS  0           1,196
+    46    build/drc-eco-46    5     PASS  0           2,225
+    51    build/drc-eco-51    3     PASS  0           3,626
+    73    build/drc-eco-73    6     PASS  0           1,949
+    78    build/drc-eco-78    5     PASS  0           2,064
+
+Every draw passed (``PASS drc``, 3 of 3 items, 0 violations). ``scripts/eco_windows.py``
+with all of them wrote ``runs/release_1_3_drc_windows.tsv``, which names the draws that
+checked each changed window::
+
+    eco windows: 113 of 1568 windows (9.874 x 9.874 um) changed; 1867 nets rerouted or new; 113 drawn by 18 draws
       build/signoff/malva_attn-eco/drc: 31 of the changed windows
       build/drc-eco-2/drc: 30 of the changed windows
       build/drc-eco-3/drc: 27 of the changed windows
-    eco windows: 57 not drawn yet
+      build/drc-eco-4/drc: 29 of the changed windows
+      build/drc-eco-5/drc: 29 of the changed windows
+      build/drc-eco-7/drc: 30 of the changed windows
+      build/drc-eco-9/drc: 27 of the changed windows
+      build/drc-eco-11/drc: 27 of the changed windows
+      build/drc-eco-17/drc: 33 of the changed windows
+      build/drc-eco-18/drc: 30 of the changed windows
+      build/drc-eco-25/drc: 27 of the changed windows
+      build/drc-eco-29/drc: 30 of the changed windows
+      build/drc-eco-37/drc: 35 of the changed windows
+      build/drc-eco-39/drc: 32 of the changed windows
+      build/drc-eco-46/drc: 35 of the changed windows
+      build/drc-eco-51/drc: 33 of the changed windows
+      build/drc-eco-73/drc: 36 of the changed windows
+      build/drc-eco-78/drc: 32 of the changed windows
+    eco windows: all drawn
 
-All three draws were clean (``PASS drc``, 0 violations). 17 of the changed windows hold
-new or removed cells, 14 of them drawn, and 96 only moved wires. The draws overlap far more than random
-fifths would (two draws of release 1.2's GDS shared 181 of their windows), so each new
-seed adds fewer changed windows; 57 windows, most of them wires only, were not drawn by
-the time of release, and a draw takes about 30 minutes on the whole machine. This stays
-open (README).
+All 113 changed windows were drawn clean by at least one draw, the 17 that hold new or
+removed cells among them; the other 96 hold moved wires only. The DRC of the ECO is
+thereby covered window by window (15 further draws beside the three first).
 
 7. The top's views
 ------------------
@@ -333,9 +391,45 @@ and 1.67 ps (``scan_in`` hold at FF).
   detailed routing: the same 14 clock nets were rerouted both times, and neither was
   kept.
 * The first case left six query rows without an infinity (section 2).
+* Placing each DRC window by the middle of its cell layers (the first version of
+  ``scripts/eco_windows.py``): right for the changed windows of the three first draws,
+  wrong elsewhere on the die (section 6).
+* Queueing the further draws by hand: seed 29 was queued twice, and the sign-off refused
+  the second run into the same folder (``another run is using``), so the first stood;
+  seed 9 was also queued twice, and its second run, started after the first had passed,
+  emptied the first's folder, so the second's result is the one recorded. Seed 10 was
+  stopped two minutes in, once probe 73 was seen to cover its changed window and one more.
 
 9. Clean checkout, CI and hand-off
 ----------------------------------
+
+clean-6 ran the whole sign-off of release 1.3 as a new user would: a clean clone of
+commit 0930c2e, empty build and home folders, and ``make signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. It rebuilt both levels of release 1.2, signed
+off the tile and release 1.2's top with ``--release``, ran the project's checks and the
+targets on release 1.2's top, applied the patch and the ECO, signed off the ECO'd top
+with ``--release``, ran ``make eco-own`` and ``make targets-eco``. make returned 0 after
+6,176 s, with DRC draws and window probes of section 6 running on the same machine.
+Its verdicts::
+
+    SIGNOFF PASS malva_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS malva_attn: 32 passed; not applicable: frozen, antenna
+    targets: 12 passed, 0 open (listed), 0 failed, 0 not run
+    SIGNOFF PASS malva_attn-eco: 33 passed; not applicable: antenna
+    eco bench: PASS (0 failures)
+    targets: 12 passed, 0 open (listed), 0 failed, 0 not run
+
+The project's checks gave on release 1.2's top scan shift 4 of 4 (tile) and 40 of 40,
+flat setup +16.1 ps, hold +21.0 ps at SS and +7.4 ps at FF, skew 83.1 and 43.9 ps, view
+checks +0.39 ps (tile) and +0.03 ps (top) at most, and the reset simulation; on the ECO'd
+top scan shift 40 of 40, the same flat setup and hold, skew 83.1 and 44.6 ps, view checks
++0.35 ps (top) and +0.41 ps (tile inside it), the reset simulation and the eco bench
+(the new case fails on release 1.2's netlist and passes on the ECO'd one; the eleven
+other runs equal). The final DEF and GDS of the tile, of release 1.2's top and of the
+ECO'd top, and the ECO'd top's SPEF, are byte for byte those of the work area, so the DRC
+draws of section 6 hold for clean-6's GDS. The ``rtl`` check left 95 of 20,648 compare
+points of the tile, 307 of 48,316 of release 1.2's top and 302 of the ECO'd top to
+random cycles.
 
 clean-5 was run in a clean clone of commit eff95e5 with empty build and home folders.
 It rebuilt both levels of release 1.2 byte for byte as clean-4 did (final DEF and GDS of
@@ -382,9 +476,10 @@ most).
 
 The number of compare points that the sign-off's ``rtl`` check leaves to random cycles
 changes between runs of the same netlist. Over the runs that the records name, the top
-gave 528 (attn-5), 301 (attn-7), 307 (attn-10, clean-4), 533 (a clean build of commit
-0446486 reported with issue 18) and 302 for the ECO'd top (so-eco-1, so-eco-2). so-eco-2
+gave 528 (attn-5), 301 (attn-7), 307 (attn-10, clean-4, clean-6), 533 (a clean build of
+commit 0446486 reported with issue 18) and 302 for the ECO'd top (so-eco-1, so-eco-2,
+clean-5b, clean-6). so-eco-2
 left 135 product registers of ``u_scale_rotate.u_scale``, 91 of ``u_rotate``, 54 of
 ``u_gain`` and 22 of ``u_row_stats.u_rsqrt.u_correction``; clean-4 left 135, 94, 55 and
-23 of the same. The tile gave 95 of 20,648 in clean-4 and in that clean build, 48 and 47
+23 of the same. The tile gave 95 of 20,648 in clean-4, in that clean build and in clean-6, 48 and 47
 of the ``u_dot8.u_stage1`` registers of its two rows.
