@@ -1,5 +1,5 @@
 Release 1.3: infinite scores leave as the largest finite value
-=============================================================
+==============================================================
 
 Release 1.3 changes the function of the routed top of release 1.2 by a scripted ECO. An
 FP32 score that comes out of the arithmetic as +infinity or -infinity leaves on
