@@ -358,8 +358,8 @@ index eeae91c..b5cefe2 100644
 +       0x7F7FFFFF, 0x7F7FFFFE and their negatives pass unchanged. The testbench runs the
 +       case with a random ``m_axis_tready``.
  
- The testbench measures the key rate of ``window`` from its first score to its last, and
- that of the two scheduler orders from the first score to the first score of their last
+ The testbench measures the key rate of ``window`` over the keys ahead of the last one,
+ from the first score to the first beat of the last key, and that of the two scheduler
 diff --git a/tests/cases/saturate.in.hex b/tests/cases/saturate.in.hex
 new file mode 100644
 index 0000000..c06d11e

@@ -5,7 +5,7 @@ malva_attn,bench_key_latency_cycles,39
 malva_attn,bench_key_latency_max_cycles,398
 malva_attn,bench_key_latency_mean_cycles,62.1
 malva_attn,bench_key_latency_min_cycles,39
-malva_attn,bench_key_rate_pct,100.29
+malva_attn,bench_key_rate_pct,100
 malva_attn,bench_load_order_key_rate_pct,88.66
 malva_attn,bench_score_beats_compared,812
 malva_attn,bench_score_beats_duplicated,0
@@ -13,7 +13,7 @@ malva_attn,bench_score_beats_lost,0
 malva_attn,bench_skid_peak_beats,3
 malva_attn,bench_stall_cycles,0
 malva_attn,bench_wait_push_cycles,1
-malva_attn,bench_window_key_rate_pct,28.8
+malva_attn,bench_window_key_rate_pct,28.39
 malva_attn,cell_area_um2,10500.3
 malva_attn,core_area_um2,151988
 malva_attn,die_area_um2,152882
@@ -32,7 +32,7 @@ malva_attn-eco,bench_key_latency_cycles,39
 malva_attn-eco,bench_key_latency_max_cycles,398
 malva_attn-eco,bench_key_latency_mean_cycles,62.1
 malva_attn-eco,bench_key_latency_min_cycles,39
-malva_attn-eco,bench_key_rate_pct,100.29
+malva_attn-eco,bench_key_rate_pct,100
 malva_attn-eco,bench_load_order_key_rate_pct,88.66
 malva_attn-eco,bench_score_beats_compared,812
 malva_attn-eco,bench_score_beats_duplicated,0
@@ -40,7 +40,7 @@ malva_attn-eco,bench_score_beats_lost,0
 malva_attn-eco,bench_skid_peak_beats,3
 malva_attn-eco,bench_stall_cycles,0
 malva_attn-eco,bench_wait_push_cycles,1
-malva_attn-eco,bench_window_key_rate_pct,28.8
+malva_attn-eco,bench_window_key_rate_pct,28.39
 malva_attn-eco,cell_area_um2,10631.7
 malva_attn-eco,core_area_um2,151988
 malva_attn-eco,die_area_um2,152882

@@ -151,7 +151,7 @@ module malva_attn_tb;
   // figures
   longint stall_cycles;
   longint first_score_cycle;
-  longint last_score_cycle;
+  longint last_key_cycle;
   longint scored_beats;
   longint segment_beats;
   longint block_first_cycle;
@@ -550,7 +550,7 @@ module malva_attn_tb;
     phase_start_cycle = cycle;
     phase_cycle_cap = 20000 + 40 * longint'(in_line_count + out_beat_count);
     first_score_cycle = -1;
-    last_score_cycle = -1;
+    last_key_cycle = -1;
     block_first_cycle = -1;
     block_first_keys = 0;
     next_opens_block = 1'b1;
@@ -563,13 +563,14 @@ module malva_attn_tb;
   endtask
 
   // A rate by period runs from the first score to the first score of the last key block,
-  // which opens a period that the case does not complete.
+  // which opens a period that the case does not complete. Any other rate counts the keys
+  // ahead of the last one, from the first score to the last key's first beat.
   task automatic measure_rate();
     longint keys;
     longint span;
 
-    keys = rate_by_period[phase] ? block_first_keys : scored_beats / SCORE_BEATS;
-    span = rate_by_period[phase] ? block_first_cycle - first_score_cycle : last_score_cycle - first_score_cycle + 1;
+    keys = rate_by_period[phase] ? block_first_keys : scored_beats / SCORE_BEATS - 1;
+    span = rate_by_period[phase] ? block_first_cycle - first_score_cycle : last_key_cycle - first_score_cycle;
     if (first_score_cycle >= 0 && keys > 0 && span > 0) rates[phase] = 100.0 * CHUNKS * keys / span;
   endtask
 
@@ -656,7 +657,7 @@ module malva_attn_tb;
     phase_cycle_cap = 0;
     reset_from_marker = 1'b0;
     first_score_cycle = -1;
-    last_score_cycle = -1;
+    last_key_cycle = -1;
     scored_beats = 0;
     model_reset();
     gap_left = 0;
@@ -914,7 +915,7 @@ module malva_attn_tb;
           scored_beats++;
           segment_beats++;
           if (first_score_cycle < 0) first_score_cycle = cycle;
-          last_score_cycle = cycle;
+          if (scored_beats % SCORE_BEATS == 1) last_key_cycle = cycle;
         end
       end
     end
