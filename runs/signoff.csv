@@ -58,14 +58,14 @@ malva_tile,bench_key_latency_cycles,39
 malva_tile,bench_key_latency_max_cycles,398
 malva_tile,bench_key_latency_mean_cycles,62.1
 malva_tile,bench_key_latency_min_cycles,39
-malva_tile,bench_key_rate_pct,100.29
+malva_tile,bench_key_rate_pct,100
 malva_tile,bench_score_beats_compared,812
 malva_tile,bench_score_beats_duplicated,0
 malva_tile,bench_score_beats_lost,0
 malva_tile,bench_skid_peak_beats,3
 malva_tile,bench_stall_cycles,0
 malva_tile,bench_wait_push_cycles,1
-malva_tile,bench_window_key_rate_pct,28.8
+malva_tile,bench_window_key_rate_pct,28.39
 malva_tile,cell_area_um2,4965.66
 malva_tile,core_area_um2,7350.65
 malva_tile,die_area_um2,7539.03
