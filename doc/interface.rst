@@ -92,10 +92,11 @@ Ports
      - east
      - chain outputs, in the order of ``scan_in``
 
-Both streams follow AXI4-Stream. Once ``s_axis_tvalid`` is high it must stay high,
-with the beat unchanged, until it is taken. ``m_axis_tvalid`` never falls, and its
-beat never changes, until the beat is taken. ``m_axis_tready`` may wait for
-``m_axis_tvalid``.
+Both streams follow AXI4-Stream, except that ``m_axis_tvalid`` falls only
+``OUTPUT_RESET_DELAY`` cycles into a reset (see Reset). Once ``s_axis_tvalid`` is high
+it must stay high, with the beat unchanged, until it is taken. ``m_axis_tvalid`` never
+falls, and its beat never changes, until the beat is taken. ``m_axis_tready`` may wait
+for ``m_axis_tvalid``.
 
 Input packets
 -------------
@@ -180,16 +181,17 @@ Blocks
 Keys are scored in key blocks, against the last complete query block ahead of them in
 the stream.
 
-* A key block opens with the first key row taken while none is open. It closes after a
-  key row with the block-end flag, after its 64th key, at the first beat of any other
-  packet (a query row, a table, head registers, a malformed packet of any kind), or at
-  the beat that shows a key row to be malformed. A block therefore holds 1 to 64 keys.
+* A key block opens with the first key row that takes effect while none is open. It
+  closes after a key row with the block-end flag, after its 64th key, at the first beat
+  of any other packet (a query row, a table, head registers, a malformed packet of any
+  kind), or at the beat that shows a key row to be malformed. A block therefore holds 1
+  to 64 keys.
 * A query block is query rows ``0`` to ``8R-1`` in order. A well-formed row 0 always
   starts a new block and discards an incomplete one. Any other packet, a malformed
   query row included, discards an incomplete block. A block takes effect once its last
   row is taken.
-* A key block that no complete query block precedes since reset is dropped and gives
-  no scores.
+* A key block that no complete query block precedes since reset is dropped, gives no
+  scores and takes no reads.
 
 Output beats
 ------------
@@ -217,7 +219,8 @@ stream.
 
    * - what meets what
      - outcome
-   * - a key row while both operand banks hold blocks that have not finished draining
+   * - a key row while no key block is open and both operand banks hold blocks that have
+       not finished draining
      - the row waits
    * - a query row while the query buffer holds a complete block that is not yet sent
        to the tiles
@@ -238,7 +241,9 @@ stream.
 
 Every hold waits only on work that finishes without more input, so the block cannot
 deadlock. ``s_axis_tready`` also falls when the input skid is full because the pipeline
-is stalled by ``m_axis_tready``.
+is stalled by ``m_axis_tready``. ``s_axis_tready`` falls in no other case apart from
+reset, and the 2-entry input skid can take up to two beats of a held packet before it
+falls.
 
 Stall and back-pressure
 -----------------------
@@ -256,9 +261,13 @@ Reset
 register (valid bits, counters, pointers, block state), the epsilon registers (to +0)
 and the output skid. It does not clear the SRAM tables (gains, rotation slots), which
 survive reset, nor the query rows held in the tiles, which are never used before a new
-query block is sent. Packets, blocks and scores in flight at reset are lost, and no
-score of them leaves after reset. A packet whose start was cut by reset is dropped (see
-Malformed packets).
+query block is sent. Gain and rotation tables are undefined from power-up until written.
+Packets, blocks and scores in flight at reset are lost, and no score of them leaves
+after reset. A reset can lose the beats of a gain or rotation packet that was incomplete
+when ``rst_n`` fell, or whose last beat was taken with fewer than 4 enabled cycles
+(cycles in which the block advances, see Stall and back-pressure) between it and the
+first cycle in which ``rst_n`` is low; such a packet must be sent again. A packet whose
+start was cut by reset is dropped (see Malformed packets).
 
 The reset is registered at the west pins and pipelined to every region, so it reaches
 the east edge later than the west edge. Each port is closed while the registers behind
@@ -285,13 +294,13 @@ macro to the cycle in which the first beat of its scores is on ``m_axis`` with
 limit is 46.
 
 Draining follows a fixed rule, so the read of chunk 0 is known at the ports. A job (a
-key block or a query block) starts reading ``JOB_START_DELAY`` cycles after the cycle in
-which the beat that completes it is taken, or in the cycle after the previous job's
-last read, whichever is later (value in ``malva_pkg``). Key ``k`` of a key block reads
-chunk 0 ``16k`` cycles after the block starts. A query block reads for ``128R`` cycles.
-A key block completed by its block-end flag or 64th key is completed by that row's last
-beat, one closed by another packet by that packet's first beat, and one closed by a
-malformed key row by the beat that shows the error.
+query block, or a key block that is not dropped) starts reading ``JOB_START_DELAY``
+cycles after the cycle in which the beat that completes it is taken, or in the cycle
+after the previous job's last read, whichever is later (value in ``malva_pkg``). Key
+``k`` of a key block reads chunk 0 ``16k`` cycles after the block starts. A query block
+reads for ``128R`` cycles. A key block completed by its block-end flag or 64th key is
+completed by that row's last beat, one closed by another packet by that packet's first
+beat, and one closed by a malformed key row by the beat that shows the error.
 
 With the rotation window loaded, one key is scored every 16 cycles (one score a cycle
 at ``R = 2``), and the input link, which brings a key in 8 cycles, is not the limit.

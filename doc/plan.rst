@@ -64,9 +64,9 @@ Row statistics
 
 The sum of squares of a row uses the group rule with ``a_l = b_l = x``: chunk ``c``
 (elements ``8c`` to ``8c+7``) gives ``g_c``. The sixteen ``g_c`` are added in the
-pairwise tree below. The mean square is ``ms = (sum * 2^-7) + eps``: the scaling only
-lowers the exponent by 7 (a biased exponent below 1 gives +0), and the add is the FP32
-add below, with ``eps`` the epsilon of the row's head.
+pairwise tree below. The mean square is ``ms = (sum * 2^-7) + eps``: the scaling lowers
+the exponent of a finite sum by 7 (a biased exponent below 1 gives +0), and an infinite
+sum gives NaN; the add is the FP32 add below, with ``eps`` the epsilon of the row's head.
 
 The reciprocal square root ``r`` of ``ms`` is special when ``ms`` is not a positive
 normal value (zero, negative or non-finite). Otherwise, with biased exponent ``E``,
