@@ -335,11 +335,11 @@ every key scored, over the cycles measured.
      - 88.66%
    * - window (``window``)
      - every key a block of its own, behind the rotation packet of its position
-     - 28.80%
+     - 28.39%
 
 The rates of the two scheduler orders are taken over whole periods, from the first score
-to the first score of the next period. The rate of the window case is taken from its
-first score to its last.
+to the first score of the next period. The rate of the window case is taken over the keys
+ahead of the last one, from the first score to the first beat of the last key.
 
 In the load order the last block of a window, that of head 7, has rows in both halves,
 so the first rotation packet of the next load waits until that block has read its last
