@@ -515,3 +515,25 @@ are in the files named in the last column.
      - 4,998 (67.99%), 10,989 (62.10%), ECO 11,120 (62.18%)
      - 0930c2e
      - ``release_1_3.rst``
+   * - rate-1
+     - tile, top, top (ECO)
+     - the sign-off's ``bench`` group with ``--record`` on each configuration (15 of 15 items pass on both tops) and ``+test=window`` on both tops' RTL, with the testbench's key-rate measure from the lock: key rate 100.00%, window 28.39%, load and halves orders 88.66% and 100.00%, on releases 1.2 and 1.3 alike; bench figures of ``signoff.csv`` renewed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5b7a253, ea4a311
+     - ``key_rate.rst``
+   * - clean-7
+     - tile, top, top (ECO)
+     - clean checkout, empty build and home folders: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, rc 0 in 6,645 s; SIGNOFF PASS for the tile (30 passed), release 1.2's top (32) and the ECO'd top (33), record check passed against the renewed ``signoff.csv``; own checks of both tops and targets 12 of 12 twice; Liberty and LEF of all three equal to the committed views
+     - tile +21.9, top +38.6, ECO +39.4; flat +16.1
+     - 0
+     - tile +8.3, top +6.3, ECO +5.4 at FF; flat +7.4 at FF
+     - 0
+     - 0 (tile 36 of 88, tops 314 of 1,568 windows)
+     - 4,998 (67.99%), 10,989 (62.10%), ECO 11,120 (62.18%)
+     - ea4a311
+     - ``key_rate.rst``

@@ -108,6 +108,8 @@ on release 1.2's top::
     case on release 1.2: failed, 4 error lines, 0 outside the saturate phase
     eco bench: PASS (0 failures)
 
+The key rates above were taken with the testbench's earlier measure; with the measure
+as it now is they read 100.00 and 28.39 on both netlists (``key_rate.rst``, run clean-7).
 ``arith_holds`` differs because it runs the third phase on the ECO'd top only. The
 sign-off's ``bench`` and ``gatesim`` run the same bench on the patched RTL, the
 resynthesized netlist and the ECO'd netlist.
