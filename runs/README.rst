@@ -537,3 +537,14 @@ are in the files named in the last column.
      - 4,998 (67.99%), 10,989 (62.10%), ECO 11,120 (62.18%)
      - ea4a311
      - ``key_rate.rst``
+   * - ci-6
+     - both, ECO
+     - ``.ci/run`` in a clean clone with an empty home folder, with the testbench's key-rate measure from the lock: PASS in 931 s, five proofs EQUIVALENT (the ECO'd top's two among them)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6d059cb
+     - ``key_rate.rst``

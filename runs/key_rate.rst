@@ -140,3 +140,10 @@ measure; the figures of both are equal, and the key rates read as on the RTL::
     eco bench: PASS (0 failures)
 
 The other ten runs of that table print the figures of ``release_1_3.rst``, section 2.
+
+5. CI
+-----
+
+Run ci-6 is ``.ci/run`` in a clean clone of commit 6d059cb with an empty home folder: it
+passed in 931 s, with the function checks of the three configurations on the testbench
+as it now is and five equivalence proofs ``EQUIVALENT``.
