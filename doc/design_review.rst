@@ -144,7 +144,8 @@ Second review
      - medium
      - Every dropped packet closes the open key block and discards an incomplete query
        block, and a well-formed row 0 always starts a new query block.
-     - ``malformed``
+     - ``malformed`` (among others, four query blocks cut short that go on in order to
+       row 15)
 
 Closure review
 --------------

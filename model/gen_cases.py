@@ -215,6 +215,8 @@ def case_deadlock(case):
     case.gains(3, False, gain_row(case.rng))
     for index in range(8, 16):
         case.query(index, activation_row(case.rng), 3, index)
+    # no complete query block since reset: these keys give no scores
+    case.key_block(3, 3, SLOTS_LOW)
     case.query_block(3, SLOTS_LOW)
     case.key_block(12, 3, SLOTS_LOW)
     case.barrier()
@@ -363,6 +365,36 @@ def case_malformed(case):
     case.heads(epsilon_words([4.0] * 8))
     case.query_block(0, SLOTS_LOW)
     case.key_block(2, 0, SLOTS_LOW)
+
+    # a block cut short goes on with the next row in order: that row and the rows after it
+    # are dropped, and the keys behind them are scored against the last complete block
+    def interrupted(head, cut, interrupt):
+        for index in range(cut):
+            case.query(index, activation_row(rng), head, index)
+        interrupt(head, cut)
+        for index in range(cut, case.query_rows):
+            case.query(index, activation_row(rng), head, index)
+        case.key_block(2, head, SLOTS_LOW)
+
+    def short_row(head, cut):
+        case.beats(tuser(KIND_QUERY, head=head, slot=cut, row=cut), row_beats(activation_row(rng))[:7])
+
+    def nonzero_kind(head, cut):
+        bad = row_beats(activation_row(rng))
+        for index, data in enumerate(bad):
+            user = tuser(KIND_QUERY, head=head, slot=cut, row=cut) if index in (0, 2) else 0
+            case.beat(user, data, index == 7)
+
+    def key_row(head, cut):
+        case.key(activation_row(rng), 0, 1)
+
+    def first_kind_zero(head, cut):
+        case.beats(0, row_beats(activation_row(rng)))
+
+    interrupted(1, 6, short_row)
+    interrupted(2, 3, nonzero_kind)
+    interrupted(1, 8, key_row)
+    interrupted(2, 11, first_kind_zero)
 
 
 def case_window(case):

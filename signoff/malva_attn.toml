@@ -186,6 +186,11 @@ reason = "scan_in carries data only in the shift mode; in the func mode scan_en 
 patch = "tests/faults/output_skid_order.patch"
 fails = "bench"
 
+# a query block cut short keeps its next row index (the malformed and deadlock cases catch it)
+[[fault]]
+patch = "tests/faults/parser_query_restart.patch"
+fails = "bench"
+
 [[rebuilt]]
 committed = "views/malva_attn.lef"
 built = "build/malva_attn/malva_attn.lef"
