@@ -548,3 +548,47 @@ are in the files named in the last column.
      - -
      - 6d059cb
      - ``key_rate.rst``
+   * - qr-1
+     - top
+     - the bench built three times with the parser's cleared row index removed in a scratch copy (the statement, each arm of its condition alone): all pass on the cases before 059f66b, and the new parts of ``malformed`` and ``deadlock`` fail each as listed in the record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 059f66b
+     - ``query_restart.rst``
+   * - faults-1
+     - top
+     - ``--only faults`` with no build: ``parser_query_restart`` caught by ``test=deadlock``, ``output_skid_order`` caught; ``handoff_port`` could not run without the routed levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 059f66b
+     - ``query_restart.rst``
+   * - bench-2
+     - tile, top, top (ECO)
+     - the sign-off's ``bench`` group on each configuration with the new cases: all items pass (15 of 15 on both tops); bench figures of ``signoff.csv`` unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 059f66b
+     - ``query_restart.rst``
+   * - ci-7
+     - both, ECO
+     - ``.ci/run`` in a clean clone with an empty home folder, beside clean-8: PASS in 1,159 s, five proofs EQUIVALENT; mutants caught as before (tops 28 of 30 and 18 of 20, tile 28 and 15)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 059f66b
+     - ``query_restart.rst``
