@@ -581,6 +581,17 @@ are in the files named in the last column.
      - -
      - 059f66b
      - ``query_restart.rst``
+   * - clean-8
+     - tile, top, top (ECO)
+     - clean checkout, empty build and home folders: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, rc 0 in 7,046 s; SIGNOFF PASS for the tile (30 passed), release 1.2's top (32, with the fault ``parser_query_restart`` caught) and the ECO'd top (33); record check passed; own checks of both tops and targets 12 of 12 twice; final DEF, GDS and SPEF byte for byte those of clean-7
+     - tile +21.9, top +38.6, ECO +39.4; flat +16.1
+     - 0
+     - tile +8.3, top +6.3, ECO +5.4 at FF; flat +7.4 at FF
+     - 0
+     - 0 (tile 36 of 88, tops 314 of 1,568 windows)
+     - 4,998 (67.99%), 10,989 (62.10%), ECO 11,120 (62.18%)
+     - 059f66b
+     - ``query_restart.rst``
    * - ci-7
      - both, ECO
      - ``.ci/run`` in a clean clone with an empty home folder, beside clean-8: PASS in 1,159 s, five proofs EQUIVALENT; mutants caught as before (tops 28 of 30 and 18 of 20, tile 28 and 15)
